@@ -100,8 +100,10 @@ ci-place: $(BUILD)/3_place.odb
 	  CHECK_MODE=$$mode CHECK_DB=$(BUILD_DIR)/3_place.odb $(OPENROAD) flow/ci_check.tcl 2>&1 | tee $(LOGS)/ci_check_$$mode.log || exit 1; \
 	done
 
-check-floorplan: $(BUILD)/3_place.odb
-	CHECK_DB=$(BUILD_DIR)/3_place.odb $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+FLOORPLAN_DB ?= $(BUILD_DIR)/3_place.odb
+
+check-floorplan: $(FLOORPLAN_DB)
+	CHECK_DB=$(FLOORPLAN_DB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 clean-flow:
 	rm -rf $(BUILD)

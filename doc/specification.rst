@@ -592,6 +592,12 @@ every chain is in one domain. Clock gating is inferred by synthesis (ICGx1) on e
 group that has an enable, and the scan insertion joins each gate's test enable (SE) to
 ``scan_en``, so every gate is open while the chains shift.
 
+The chains are stitched by location after global placement, each in a strip of the core from
+the south edge up and back. After the clock tree each run of 12 flops in a chain is sorted by
+the clock arrival at the flops, latest first, so that a shift path inside the run never goes
+from an early clock to a later one and needs no hold buffer. The listing of the chains is
+written with the database.
+
 In ``func``, ``test_mode`` and ``scan_en`` are held low by case analysis. In ``shift``, only
 ``test_mode`` is held (high) and ``scan_en`` is left free. The paths between APB and core
 registers are then clk-to-clk paths in both shift and capture and are timed with setup and
@@ -637,9 +643,17 @@ Regions
        around two vertical channels, and along the north edge a strip of rows for the AR and R
        flops, the fill register and the miss table.
    * - channels
-     - Write-data fan-out, hold buffers and the bank read multiplexer, about 20 um wide, sized
-       after the first placement. The read register is placed where the two channels' outputs
-       meet.
+     - Write-data fan-out, hold buffers and the first levels of the bank read multiplexer.
+       The outer data SRAMs stand 14 um in from the core edge and the inner ones one halo
+       apart, so the two channels take the rest of the row, about 36 um each. Partial
+       placement blockages hold logic in the channels, at their south mouths and in the seam
+       between the rows to 45% during global placement.
+   * - read multiplexer
+     - Each facing pair of banks is selected first, then the two pairs of one channel (banks
+       0, 1, 4 and 5 west, 2, 3, 6 and 7 east), so that only one 256-bit result leaves each
+       channel. The read register is placed where the two channels' results meet. Synthesis
+       keeps the group outputs, because with one flat multiplexer it mixed banks of both
+       channels in one gate and sent every bank's read data across the SRAM rows.
    * - centre
      - Tag SRAMs, tag compare, LRU and pipeline control, below the data SRAMs. The read bus runs
        east to west under them.
@@ -654,9 +668,9 @@ Regions
        ECO result pins (south, east half).
 
 The signal pins of all three macros are on their left edge in M4, so every macro is placed R0
-or MY with its pins toward a channel. A four-macro row is 4 x 33.25 + 2 x 20 = 173 um wide and
-the two rows are 93.6 um high, which leaves the south half of the core to the tags and the
-lanes. Developers refine the plan from the congestion map and the worst paths.
+or MY with its pins toward a channel. The two data rows are 93.6 um high, which leaves the
+south half of the core to the tags and the lanes. The tag SRAMs stand four rows below the data
+SRAMs' halo, so that every rail between them runs out to a strap.
 
 Pins
 ~~~~

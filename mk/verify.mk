@@ -21,11 +21,11 @@ ci-early: ci-place
 ci: ci-bench ci-early check-floorplan
 
 signoff: final
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES); status=$$?; \
+	signoff run $(CONFIG) --record -j $(SIGNOFF_CORES); status=$$?; \
 	  $(MAKE) -k own-checks || status=1; exit $$status
 
 own-checks: final
-	$(MAKE) -k scan-shift xcheck XCHECK_NETLIST=build/spgemm/final.v vt-mix clock-report
+	$(MAKE) -k scan-shift xcheck XCHECK_NETLIST=build/spgemm/final.v vt-mix clock-report check-floorplan
 
 CACHE_RTL := rtl/spgemm_cache.v rtl/spgemm_cache_arbiter.v rtl/spgemm_cache_lru.v rtl/spgemm_cache_miss_table.v \
   rtl/spgemm_cache_read_queue.v rtl/spgemm_sram_tag.v rtl/spgemm_sram_data.v models/fakeram7_128x64.v models/fakeram7_64x256.v

@@ -438,15 +438,17 @@ module spgemm_cache #(
     end
   end
 
-  // bank select into the read register
-  wire [255:0] selected = ({256{s4_select[0]}} & bank_read[0])
-                       | ({256{s4_select[1]}} & bank_read[1])
-                       | ({256{s4_select[2]}} & bank_read[2])
-                       | ({256{s4_select[3]}} & bank_read[3])
-                       | ({256{s4_select[4]}} & bank_read[4])
-                       | ({256{s4_select[5]}} & bank_read[5])
-                       | ({256{s4_select[6]}} & bank_read[6])
-                       | ({256{s4_select[7]}} & bank_read[7]);
+  // Bank select into the read register, in the groups in which the banks are placed: each
+  // facing pair, then the two pairs of one channel (banks 0, 1, 4, 5 west, 2, 3, 6, 7 east).
+  // The kept wires stop synthesis from mixing banks of both channels in one gate, which
+  // routed every bank's read data across the SRAM rows.
+  (* keep *) wire [255:0] read_pair0 = ({256{s4_select[0]}} & bank_read[0]) | ({256{s4_select[1]}} & bank_read[1]);
+  (* keep *) wire [255:0] read_pair1 = ({256{s4_select[2]}} & bank_read[2]) | ({256{s4_select[3]}} & bank_read[3]);
+  (* keep *) wire [255:0] read_pair2 = ({256{s4_select[4]}} & bank_read[4]) | ({256{s4_select[5]}} & bank_read[5]);
+  (* keep *) wire [255:0] read_pair3 = ({256{s4_select[6]}} & bank_read[6]) | ({256{s4_select[7]}} & bank_read[7]);
+  (* keep *) wire [255:0] read_west = read_pair0 | read_pair2;
+  (* keep *) wire [255:0] read_east = read_pair1 | read_pair3;
+  wire [255:0] selected = read_west | read_east;
 
   // A fill loads the read register from the fill register while it is in stage 3, because
   // the slot ahead of it in stage 4 is its own first slot, which reads no bank.
