@@ -150,10 +150,21 @@ estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_latency
 
-# Scan chains again, now by clock. Each chain keeps its flops, which are sorted by the
-# arrival at their leaf buffer, latest first, keeping the order by location inside a leaf.
-# A shift path then never runs from an early clock to a later one, so the SI pins need few
-# hold buffers. Only shift setup is lost, and that has 10 ns.
+source $::env(FLOW_DIR)/clock_balance.tcl
+
+# the port budgets count from the mean arrival, which the balance has moved
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+set_false_path -setup -to [get_pins */SI]
+estimate_parasitics -placement
+report_clock_skew -setup
+
+# Scan chains again, now by clock. Each chain keeps its flops, which are sorted into 10 ps
+# bins of clock arrival at the flops, latest bin first, and walked up and down the chain's
+# strip inside each bin. A shift path then never runs into a clock more than one bin later,
+# so the SI pins need few hold buffers. Sorting inside short windows of the location order
+# was tried first, and its window boundaries ran from the earliest clock to the latest.
 set chains {}
 set file [open $build/scan_chains.txt]
 foreach line [split [read $file] \n] {
@@ -165,36 +176,63 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
-set leaf_arrival {}
+set clock_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  dict set clock_pins [string range [get_full_name $pin] 0 end-4] $pin
+}
+proc clock_arrival {name} {
+  global clock_pins
+  return [get_property [dict get $clock_pins [string map {\\ ""} $name]] arrival_max_rise]
+}
+proc late_links {names} {
+  set count 0
+  set previous ""
+  foreach name $names {
+    set arrival [clock_arrival $name]
+    if {$previous ne "" && $arrival > $previous + 5.0} {
+      incr count
+    }
+    set previous $arrival
+  }
+  return $count
+}
+
+set bin_width 10.0
+set late_before 0
+set late_after 0
 set stale_drivers {}
 set listing [open $build/scan_chains.txt w]
 dict for {chain names} $chains {
   set keyed {}
-  set position 0
   foreach name $names {
-    set inst [$block findInst $name]
-    set clock_net [[$inst findITerm CLK] getNet]
-    set leaf [$clock_net getName]
-    if {![dict exists $leaf_arrival $leaf]} {
-      set arrival 0.0
-      set pins [get_pins -quiet -of_objects [get_nets -quiet [list $leaf]] -filter "direction==output"]
-      if {[llength $pins] == 1} {
-        set arrival [get_property $pins arrival_max_rise]
-      }
-      dict set leaf_arrival $leaf $arrival
-    }
-    lappend keyed [list $inst [dict get $leaf_arrival $leaf] $leaf $position]
-    incr position
+    lassign [[$block findInst $name] getLocation] x y
+    lappend keyed [list $name [expr {int(floor([clock_arrival $name] / $bin_width))}] $y]
   }
-  set keyed [lsort -integer -index 3 $keyed]
-  set keyed [lsort -index 2 $keyed]
-  set keyed [lsort -real -decreasing -index 1 $keyed]
+  set ordered {}
+  set upward 1
+  foreach bin [lsort -integer -decreasing -unique [lmap entry $keyed {lindex $entry 1}]] {
+    set members [lsearch -all -inline -index 1 -integer $keyed $bin]
+    set members [lsort -integer -index 2 [expr {$upward ? "-increasing" : "-decreasing"}] $members]
+    foreach entry $members {
+      lappend ordered [lindex $entry 0]
+    }
+    set upward [expr {!$upward}]
+  }
+  incr late_before [late_links $names]
+  incr late_after [late_links $ordered]
 
+  # the chain starts behind the scan_in port's buffer and ends ahead of the scan_out one
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  puts $listing "chain $chain [llength $keyed]"
-  foreach entry $keyed {
-    set inst [lindex $entry 0]
-    puts $listing [$inst getName]
+  foreach iterm [$previous getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set previous [[[$iterm getInst] findITerm Y] getNet]
+      break
+    }
+  }
+  puts $listing "chain $chain [llength $ordered]"
+  foreach name $ordered {
+    set inst [$block findInst $name]
+    puts $listing $name
     set scan_input [$inst findITerm SI]
     set old_driver [driver [$scan_input getNet]]
     if {$old_driver ne "" && ![string match SDFH* [[$old_driver getMaster] getName]]} {
@@ -205,6 +243,10 @@ dict for {chain names} $chains {
     set previous [[$inst findITerm QN] getNet]
   }
   set scan_output [$block findBTerm "scan_out\[$chain\]"]
+  set port_buffer [driver [$scan_output getNet]]
+  if {$port_buffer ne "" && [string match BUF* [[$port_buffer getMaster] getName]]} {
+    set scan_output [$port_buffer findITerm A]
+  }
   $scan_output disconnect
   $scan_output connect $previous
 }
@@ -220,14 +262,18 @@ foreach inst [lsort -unique $stale_drivers] {
     incr removed
   }
 }
-puts "cts: scan chains ordered by clock arrival over [dict size $leaf_arrival] leaf nets, $removed idle buffers removed"
+puts "cts: scan links into a later clock (over 5 ps) $late_before before and $late_after after ordering, $removed idle buffers removed"
 estimate_parasitics -placement
+report_checks -path_delay min -scenes {ss ff} -group_path_count 3 -format full_clock_expanded \
+  > $build/reports/cts_hold_before_repair.txt
 
 # Setup at SS, then hold at both corners. The HB delay cells are freed for hold only, because
 # the SRAM inputs need 50 ps of hold at every corner.
 repair_timing -setup -repair_tns 100
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 15
+# A margin of 15 ps put a buffer on nearly every shift path, and the buffers reached the
+# default cap of 20% of the instances, so 5 ps is kept for the change to routed parasitics.
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 
 # The legalizer ignores the soft blockages, so the cells inside them get a site of padding

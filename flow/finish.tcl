@@ -3,8 +3,13 @@ read_db $build/5_route.odb
 design_settings
 set block [ord::get_db_block]
 
-# filler in every gap of every row; decaps stay out, because they can break spacing to routed wires
-set fillers {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Filler in every gap of every row, in each threshold flavour, because the placer matches a
+# filler's implant to its neighbours. Decaps stay out, because they can break spacing to routed
+# wires.
+set fillers {}
+foreach flavour {L R SL} {
+  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
 filler_placement $fillers
 check_placement -verbose
 global_connect
@@ -47,6 +52,7 @@ foreach inst [$block getInsts] {
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+file mkdir $build/reports
 set file [open $build/reports/final.txt w]
 puts $file [format "die %.2f x %.2f um, core %.2f x %.2f um" \
   [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}] \

@@ -8,6 +8,11 @@ unset_dont_touch [get_nets scan_en]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 estimate_parasitics -placement
 
+# A buffer at every port that switches. buffer_ports leaves out the inputs held by case
+# analysis, so test_mode gets its buffer by insert_buffer.
+buffer_ports -inputs -outputs
+insert_buffer -net test_mode -buffer_cell BUFx4_ASAP7_75t_R -buffer_name test_mode_buffer -net_name test_mode_buffered
+
 # slew, capacitance and fanout, then legal placement
 repair_design
 global_connect

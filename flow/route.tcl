@@ -39,7 +39,7 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_timing.rpt
