@@ -63,9 +63,13 @@ $(BUILD)/3_detail.odb: $(BUILD)/3_place.odb $(SDC_FILE) $(SETUP) flow/place.tcl 
 $(BUILD)/4_cts.odb: $(BUILD)/3_detail.odb $(SDC_FILE) $(SETUP) flow/cts.tcl flow/clock_balance.tcl | $(LOGS) $(REPORTS)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
-# global and detailed routing, and the routed picture
-$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(SDC_FILE) $(SETUP) flow/route.tcl flow/image.tcl | $(LOGS) $(REPORTS)
+# last repair and global routing
+$(BUILD)/5_1_global_route.odb: $(BUILD)/4_cts.odb $(SDC_FILE) $(SETUP) flow/route.tcl | $(LOGS) $(REPORTS)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/route.log
+
+# detailed routing and the routed picture
+$(BUILD)/5_route.odb: $(BUILD)/5_1_global_route.odb $(SETUP) flow/detail_route.tcl flow/image.tcl | $(LOGS) $(REPORTS)
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(LOGS)/detail_route.log
 	IMAGE_DB=$(BUILD_DIR)/5_route.odb IMAGE_FILE=$(BUILD_DIR)/reports/route.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/image.tcl > $(LOGS)/route_image.log 2>&1
 

@@ -622,12 +622,18 @@ fakeregfile_128x64 (queues)    7      8.36 x 33.60      1,966
 total                          17                       15,137
 =============================  =====  ================  ==========
 
-The plan estimated about 9,500 um2 of cells. After placement in run place-l7 the cells take
-8,867 um2 (run records, placement), so the core area is
-(15,137 + 8,867) / 0.56 = 42,864 um2. At 4:3 the core width is sqrt(42,864 x 4 / 3) = 239.1 um
-and the height 179.3 um. The flow places the core on the row and track grid at 236.90 x 177.66 um
-inside a die of 241.22 x 181.98 um, which gives 57.0% after placement. The outline is fixed at RTL
-freeze.
+The plan estimated about 9,500 um2 of cells. The scan-inserted netlist of commit 5518e5e has
+8,368 um2 of cells at the floorplan, so the core area is (15,137 + 8,368) / 0.56 = 41,973 um2.
+At 4:3 the core width is sqrt(41,973 x 4 / 3) = 236.6 um and the height 177.4 um. The flow places
+the core on the row and track grid at 236.57 x 177.39 um inside a die of 240.89 x 181.71 um,
+with a margin of 2.16 um, which gives 56.0% at the floorplan and 57.0% after placement.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 5518e5e, the last commit that changed ``rtl/``, with the outline
+above: die 240.89 x 181.71 um, core 236.57 x 177.39 um. Later RTL changes need a reason from a
+report, a review or a failing test, and the outline stays fixed.
 
 Regions
 ~~~~~~~

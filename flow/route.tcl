@@ -22,6 +22,19 @@ foreach layer {M5 M6 M7} {
 create_ndr -name clock_double_spacing -spacing $spacing
 assign_ndr -ndr clock_double_spacing -all_clocks
 
+# Last repair before routing, on placement parasitics, then legal placement. Repair on
+# global-route parasitics rerouted every changed net: its hold pass made no progress in 40
+# minutes, and in a second run the incremental route crashed in detailed placement.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40
+set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+detailed_placement
+check_placement -verbose
+global_connect
+
 # global route, which must end without overflow; otherwise the congestion map and the
 # database are kept for reading and the run stops here
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -30,20 +43,6 @@ if {[catch {tee -file $reports/global_route.log \
   write_db $build/5_1_global_route_failed.odb
   error "global route overflows: $message"
 }
-estimate_parasitics -global_routing
-
-# repair on global route parasitics, each step routed again incrementally
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_design.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair_timing.rpt
-global_connect
 
 # ASAP7 has no antenna rules, so this only confirms that none is broken
 repair_antennas -iterations 3
@@ -64,36 +63,3 @@ close $file
 unset_case_analysis [get_ports scan_en]
 write_db $build/5_1_global_route.odb
 
-# detailed route
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
-  -drc_report_iter_step 5 -verbose 1
-check_antennas
-
-write_db $build/5_route.odb
-
-# overflow, violations and wire length
-set file [open $reports/global_route.log]
-set overflow "unknown"
-foreach line [split [read $file] \n] {
-  if {[regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> horizontal vertical total]} {
-    set overflow $total
-  }
-}
-close $file
-set violations 0
-if {[file exists $reports/route_drc.rpt]} {
-  set file [open $reports/route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-}
-set length 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    incr length [[$net getWire] getLength]
-  }
-}
-set file [open $reports/route.txt w]
-puts $file "global route overflow (first pass): $overflow"
-puts $file "detailed route violations: $violations"
-puts $file [format "signal and clock wire length: %.0f um" [ord::dbu_to_microns $length]]
-close $file

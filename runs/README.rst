@@ -78,4 +78,29 @@ file.
      - 73,283 placed
      - 60.9%
 
-Records: ``synth_lanes.rst``, ``place.rst``, ``cts_route.rst``, ``cts_route2.rst``.
+   * - cts3-l7
+     - 5518e5e, scan windows
+     - clock tree, global route, stopped in the last hold repair
+     - 7
+     - -10.8
+     - 0
+     - -71.8 (SS), -69.4 (FF)
+     - 0
+     - not reached
+     - 74,605 placed
+     - not recorded
+
+   * - route-l7
+     - dd42291, route split
+     - ROUTE_STAGE
+     - 7
+     - ROUTE_WNS
+     - ROUTE_TNS
+     - ROUTE_HOLD
+     - 0
+     - ROUTE_DRC
+     - ROUTE_CELLS
+     - ROUTE_AREA
+
+Records: ``synth_lanes.rst``, ``place.rst``, ``cts_route.rst``, ``cts_route2.rst``,
+``cts_route3.rst``.
