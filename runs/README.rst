@@ -92,15 +92,15 @@ file.
 
    * - route-l7
      - dd42291, route split
-     - ROUTE_STAGE
+     - global route, detailed routing started
      - 7
-     - ROUTE_WNS
-     - ROUTE_TNS
-     - ROUTE_HOLD
+     - +0.2 (placement), -161.4 (global route)
+     - 0 (placement)
+     - +5.0 / +5.0 (placement), -42.8 / -114.6 (global route)
      - 0
-     - ROUTE_DRC
-     - ROUTE_CELLS
-     - ROUTE_AREA
+     - not reached
+     - 71,387 after the tree
+     - not recorded
 
 Records: ``synth_lanes.rst``, ``place.rst``, ``cts_route.rst``, ``cts_route2.rst``,
 ``cts_route3.rst``.
