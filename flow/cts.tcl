@@ -184,6 +184,10 @@ proc clock_arrival {name} {
   global clock_pins
   return [get_property [dict get $clock_pins [string map {\\ ""} $name]] arrival_max_rise]
 }
+proc clock_name {name} {
+  global clock_pins
+  return [get_full_name [get_property [dict get $clock_pins [string map {\\ ""} $name]] clocks]]
+}
 proc late_links {names} {
   set count 0
   set previous ""
@@ -217,6 +221,21 @@ dict for {chain names} $chains {
       lappend ordered [lindex $entry 0]
     }
     set upward [expr {!$upward}]
+  }
+  # The APB registers have the earliest clock and come last, but a chain that ends on one
+  # drives scan_out from apb_clk in func. The earliest clk register is moved behind them, and
+  # its one shift path from the early clock is left to hold repair.
+  if {[clock_name [lindex $ordered end]] ne "clk"} {
+    set index [expr {[llength $ordered] - 1}]
+    while {$index >= 0 && [clock_name [lindex $ordered $index]] ne "clk"} {
+      incr index -1
+    }
+    if {$index < 0} {
+      error "scan chain $chain has no register on clk to end on"
+    }
+    set moved [lindex $ordered $index]
+    set ordered [lreplace $ordered $index $index]
+    lappend ordered $moved
   }
   incr late_before [late_links $names]
   incr late_after [late_links $ordered]

@@ -92,7 +92,7 @@ file.
 
    * - route-l7
      - dd42291, route split
-     - global route, detailed routing started
+     - global route; detailed routing stopped at 90% of its first pass
      - 7
      - +0.2 (placement), -161.4 (global route)
      - 0 (placement)
@@ -100,6 +100,18 @@ file.
      - 0
      - not reached
      - 71,387 after the tree
+     - not recorded
+
+   * - chains-l7
+     - scan chain ends, on the placement of route-l7
+     - clock tree
+     - 7
+     - -5.5
+     - 0
+     - -26.6 (SS), -18.1 (FF)
+     - not routed
+     - not reached
+     - 71,387 placed
      - not recorded
 
 Records: ``synth_lanes.rst``, ``place.rst``, ``cts_route.rst``, ``cts_route2.rst``,

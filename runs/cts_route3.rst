@@ -90,5 +90,29 @@ The slack read on global-route parasitics is far below that on placement parasit
 
 The worst setup path (lane 5's ``consume_slot`` to ``operand_column[11]``) carries slews of 190
 to 375 ps through a buffered high-fanout net, and the worst hold path ends in lane 5's second slot
-buffer, whose gated subtree is 300 ps deep at FF on global-route parasitics. Both follow from
-wire that the placement estimate undercounts.
+buffer, whose gated subtree is 300 ps deep at FF on global-route parasitics. The same two paths read on
+placement parasitics of the same database::
+
+    path                                      placement      global route
+    consume_slot to operand_column[11]        +79.5 ps       -161.4 ps
+      load of the buffer place8010            27.9 fF        44.7 fF
+      AO21 _78334_ (with its input wire)      106 ps         249 ps
+    bus_data[215] to slot 1 buffer[215]       +20.0 ps       -114.6 ps
+      gate _85878_ to its flops (FF)          140 ps         298 ps
+
+The clock subtree below the gate takes twice as long on the global route, and the signal nets
+carry 60% more load, so repair on placement parasitics alone cannot close the block. Detailed
+routing was stopped at 90% of its first pass, with 12,952 violations, because it could not end
+in this session.
+
+Scan chain ends
+---------------
+
+The crossing check on the netlist of route-l7 found four chains that end on APB registers
+(``u_regs.errors[2]``, ``u_regs.misses[23]``, ``request_invalidate``,
+``u_regs.product_cycles[17]``), so that in func those ``scan_out`` ports show apb_clk registers.
+The arrival bins put the APB registers last, because their clock is the earliest. The tree step
+now moves the earliest clk register of such a chain behind them. On the tree of that flow
+(run chains-l7, built from the placement of route-l7) the crossing check passes, 311 shift paths
+run into a later clock, and the tree's figures are those of route-l7 (6,701 hold buffers, hold
+-26.6 ps at SS and -18.1 ps at FF after legalization). That tree has not been routed.
