@@ -719,6 +719,12 @@ early clock spends 40 ps of the ample setup slack of those inputs instead, and S
 it. The hold buffers that remain are counted per channel after the tree. Clock nets are routed
 on M5 to M7 with double spacing.
 
+The tree builder balances the clock gates' input pins against the ungated register tree, but not
+the subtrees below the gates, which differ with the size of each group. After the tree, every
+group whose mean arrival is more than 12 ps early against the 90th percentile of the flops'
+arrivals gets buffers ahead of its gate's clock pin, and the ungated registers get them at the
+root of their own tree, until each group is within 12 ps.
+
 Budgets
 -------
 

@@ -91,7 +91,7 @@ file.
      - not recorded
 
    * - route-l7
-     - dd42291, route split
+     - 0148307 (tree of dd42291)
      - global route; detailed routing stopped at 90% of its first pass
      - 7
      - +0.2 (placement), -161.4 (global route)
@@ -103,7 +103,7 @@ file.
      - not recorded
 
    * - chains-l7
-     - scan chain ends, on the placement of route-l7
+     - 0cc82ee, on the placement of route-l7
      - clock tree
      - 7
      - -5.5
