@@ -138,26 +138,26 @@ puts "cts: $hung SRAM clock pins on buffers of their own"
 
 write_db $build/4_1_tree.odb
 
-# port budgets count from the tree from here on
-set ::clock_tree_built 1
-read_sdc $sdc_file
-unset_case_analysis [get_ports scan_en]
-# Free for hold repair of the shift paths only: scan_en switches only in shift, at 100 MHz.
-set_false_path -setup -from [get_ports scan_en]
-# shift paths likewise: their setup counts at 100 MHz, their hold at every speed
-set_false_path -setup -to [get_pins */SI]
-estimate_parasitics -placement
+# Port budgets count from the tree's mean arrival from here on, so the constraints are read
+# again after each change to the tree.
+proc read_tree_constraints {} {
+  global sdc_file
+  set ::clock_tree_built 1
+  read_sdc $sdc_file
+  unset_case_analysis [get_ports scan_en]
+  # Free for hold repair of the shift paths only: scan_en switches only in shift, at 100 MHz.
+  set_false_path -setup -from [get_ports scan_en]
+  # shift paths likewise: their setup counts at 100 MHz, their hold at every speed
+  set_false_path -setup -to [get_pins */SI]
+  estimate_parasitics -placement
+}
+read_tree_constraints
 report_clock_skew -setup
 report_clock_latency
 
 source $::env(FLOW_DIR)/clock_balance.tcl
 
-# the port budgets count from the mean arrival, which the balance has moved
-read_sdc $sdc_file
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-set_false_path -setup -to [get_pins */SI]
-estimate_parasitics -placement
+read_tree_constraints
 report_clock_skew -setup
 
 # Scan chains again, now by clock. Each chain keeps its flops, which are sorted into 10 ps

@@ -115,4 +115,6 @@ The arrival bins put the APB registers last, because their clock is the earliest
 now moves the earliest clk register of such a chain behind them. On the tree of that flow
 (run chains-l7, built from the placement of route-l7) the crossing check passes, 311 shift paths
 run into a later clock, and the tree's figures are those of route-l7 (6,701 hold buffers, hold
--26.6 ps at SS and -18.1 ps at FF after legalization). That tree has not been routed.
+-26.6 ps at SS and -18.1 ps at FF after legalization). That tree has not been routed. The tree
+step was run once more after its constraint re-read became a procedure, and gave the same
+figures.
