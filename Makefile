@@ -104,7 +104,7 @@ ci-place: $(BUILD)/3_place.odb
 	  CHECK_MODE=$$mode CHECK_DB=$(BUILD_DIR)/3_place.odb $(OPENROAD) flow/ci_check.tcl 2>&1 | tee $(LOGS)/ci_check_$$mode.log || exit 1; \
 	done
 
-FLOORPLAN_DB ?= $(BUILD_DIR)/3_place.odb
+FLOORPLAN_DB ?= $(BUILD)/3_place.odb
 
 check-floorplan: $(FLOORPLAN_DB)
 	CHECK_DB=$(FLOORPLAN_DB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log

@@ -20,9 +20,13 @@ ci-early: ci-place
 
 ci: ci-bench ci-early check-floorplan
 
+# The sign-off run stands on a line of its own, because make -n still runs a line that holds
+# $(MAKE). Its status is kept so that the own checks run after a failed verdict too.
 signoff: final
-	signoff run $(CONFIG) --record -j $(SIGNOFF_CORES); status=$$?; \
-	  $(MAKE) -k own-checks || status=1; exit $$status
+	@mkdir -p build/signoff
+	signoff run $(CONFIG) --record -j $(SIGNOFF_CORES); echo $$? > build/signoff/status
+	$(MAKE) -k own-checks
+	exit $$(cat build/signoff/status)
 
 own-checks: final
 	$(MAKE) -k scan-shift xcheck XCHECK_NETLIST=build/spgemm/final.v vt-mix clock-report check-floorplan
