@@ -118,3 +118,14 @@ run into a later clock, and the tree's figures are those of route-l7 (6,701 hold
 -26.6 ps at SS and -18.1 ps at FF after legalization). That tree has not been routed. The tree
 step was run once more after its constraint re-read became a procedure, and gave the same
 figures.
+
+Sign-off on a stand-in
+----------------------
+
+A dry run of ``make signoff`` (``make -n``) started the whole sign-off run, because its line also
+held ``$(MAKE)``, with the unrouted tree database of run chains-l7 in place of the final
+database and no GDS. Its figures were not kept in ``runs/signoff.csv``, and the Makefile now puts
+the run on a line of its own. On that stand-in, bench, coverage, mutants, gate simulation, size,
+equivalence, the RTL check, structure, crossings, placement, macros, grid and antenna passed.
+Routing, power, IR drop, DRC and LVS stayed open, and the timing checks stopped, because
+extraction found no routed net. None of this is a result for the final layout.
