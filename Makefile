@@ -40,6 +40,7 @@ SOURCES_place := $(SDC) $(SETUP) flow/place.tcl flow/image.tcl
 SOURCES_cts := $(SDC) $(SETUP) flow/cts.tcl flow/clock_repeat.tcl flow/clock_balance.tcl flow/clock_mux_leg.tcl
 SOURCES_route := $(SDC) $(SETUP) flow/route.tcl
 SOURCES_route_repair := $(SDC) $(SETUP) flow/route_repair.tcl
+SOURCES_routed_repair := $(SDC) $(SETUP) flow/routed_repair.tcl
 SOURCES_detail_route := $(SETUP) flow/detail_route.tcl flow/image.tcl
 SOURCES_extract := $(SETUP) flow/extract.tcl
 SOURCES_route_check := $(SDC) $(SETUP) flow/route_check.tcl
@@ -113,29 +114,30 @@ $(BUILD)/5_route.odb: $(BUILD)/5_2_shift.odb $(call digest,detail_route) | $(LOG
 	IMAGE_DB=$(BUILD_DIR)/5_route.odb IMAGE_FILE=$(BUILD_DIR)/reports/route.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/image.tcl > $(LOGS)/route_image.log 2>&1
 
-# Repair on the extracted parasitics of the routed database, with incremental detailed
-# routing: functional repair first, then shift-mode hold, then extraction and timing of both
-# modes to confirm. The final database comes from the last round.
+# Repair on the extracted parasitics of the routed database: functional repair first, with a
+# detailed route of every signal wire, then shift-mode hold at SS and at FF, each routed
+# incrementally where it changed a net, then extraction and timing of both modes to confirm.
+# The final database comes from the last round.
 $(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(call digest,extract) | $(LOGS)
 	EXTRACT_DB=5_route.odb EXTRACT_SPEF=5_route.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_route.log
 
-$(BUILD)/5_3_repair.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(call digest,route_repair) | $(LOGS) $(REPORTS)
+$(BUILD)/5_3_repair.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(call digest,routed_repair) | $(LOGS) $(REPORTS)
 	REPAIR_DB=5_route.odb REPAIR_SPEF=5_route.spef REPAIR_OUT=5_3_repair.odb \
-	  $(OPENROAD_ROUTE) flow/route_repair.tcl 2>&1 | tee $(LOGS)/route_repair.log
+	  $(OPENROAD_ROUTE) flow/routed_repair.tcl 2>&1 | tee $(LOGS)/route_repair.log
 
 $(BUILD)/5_3_repair.spef: $(BUILD)/5_3_repair.odb $(call digest,extract) | $(LOGS)
 	EXTRACT_DB=5_3_repair.odb EXTRACT_SPEF=5_3_repair.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_repair.log
 
-$(BUILD)/5_4_shift_ss.odb: $(BUILD)/5_3_repair.odb $(BUILD)/5_3_repair.spef $(call digest,route_repair) | $(LOGS) $(REPORTS)
+$(BUILD)/5_4_shift_ss.odb: $(BUILD)/5_3_repair.odb $(BUILD)/5_3_repair.spef $(call digest,routed_repair) | $(LOGS) $(REPORTS)
 	REPAIR_DB=5_3_repair.odb REPAIR_SPEF=5_3_repair.spef REPAIR_OUT=5_4_shift_ss.odb REPAIR_MODE=shift REPAIR_CORNER=ss \
-	  $(OPENROAD_ROUTE) flow/route_repair.tcl 2>&1 | tee $(LOGS)/route_shift_ss.log
+	  $(OPENROAD_ROUTE) flow/routed_repair.tcl 2>&1 | tee $(LOGS)/route_shift_ss.log
 
 $(BUILD)/5_4_shift_ss.spef: $(BUILD)/5_4_shift_ss.odb $(call digest,extract) | $(LOGS)
 	EXTRACT_DB=5_4_shift_ss.odb EXTRACT_SPEF=5_4_shift_ss.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_shift_ss.log
 
-$(BUILD)/5_4_shift.odb: $(BUILD)/5_4_shift_ss.odb $(BUILD)/5_4_shift_ss.spef $(call digest,route_repair) | $(LOGS) $(REPORTS)
+$(BUILD)/5_4_shift.odb: $(BUILD)/5_4_shift_ss.odb $(BUILD)/5_4_shift_ss.spef $(call digest,routed_repair) | $(LOGS) $(REPORTS)
 	REPAIR_DB=5_4_shift_ss.odb REPAIR_SPEF=5_4_shift_ss.spef REPAIR_OUT=5_4_shift.odb REPAIR_MODE=shift REPAIR_CORNER=ff \
-	  $(OPENROAD_ROUTE) flow/route_repair.tcl 2>&1 | tee $(LOGS)/route_shift_ff.log
+	  $(OPENROAD_ROUTE) flow/routed_repair.tcl 2>&1 | tee $(LOGS)/route_shift_ff.log
 
 $(BUILD)/5_4_shift.spef: $(BUILD)/5_4_shift.odb $(call digest,extract) | $(LOGS)
 	EXTRACT_DB=5_4_shift.odb EXTRACT_SPEF=5_4_shift.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_shift.log

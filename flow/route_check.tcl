@@ -23,8 +23,9 @@ foreach side {max min} {
 puts $file [format "%-5s %-3s setup TNS %.1f ps, endpoints failing setup %d, hold %d" $mode $corner \
   [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::endpoint_violation_count max] \
   [sta::endpoint_violation_count min]]
-puts $file [format "%-5s %-3s pins over their slew limit %d, capacitance %d, fanout %d" $mode $corner \
-  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+# no fanout count: sta::max_fanout_violation_count stops this build with signal 11
+puts $file [format "%-5s %-3s pins over their slew limit %d, capacitance %d" $mode $corner \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 close $file
 report_checks -path_delay max -group_path_count 10 -format end > $build/reports/[file rootname $::env(CHECK_OUT)]_setup.txt
 report_checks -path_delay min -group_path_count 10 -format end > $build/reports/[file rootname $::env(CHECK_OUT)]_hold.txt
