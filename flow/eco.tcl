@@ -358,27 +358,28 @@ foreach inst [$block getInsts] {
 puts $summary "cells added: $added, resized: $resized, moved: $moved, removed: [expr {[array size cell] + $added - [llength [$block getInsts]]}]"
 
 # After a detailed route, the rewired nets are routed and the later iterations work only where
-# violations remain. A pin that loses its access point (DRT-1231) on a net that was not touched
-# gets that net's wires destroyed, and the route is run again. A start database without wires
-# (a global route) has nothing to route in detail.
+# violations remain. If the route loses a pin's access point (DRT-1231), every signal wire but
+# the clock tree's is destroyed and routed again on the kept global route, once: in run
+# full3-l7 the base's incremental route lost the same untouched pin after its net's wires were
+# destroyed, three times. The clock nets keep their wires, so the tree stays as it was. A start
+# database without wires (a global route) has nothing to route in detail.
 if {$routed} {
   set drc $reports/eco_drc.rpt
   set log $reports/eco_route.log
-  set tries 0
-  while {[catch {tee -file $log "detailed_route -output_drc $drc -droute_end_iter 15 -verbose 1"} message]} {
+  if {[catch {tee -file $log "detailed_route -output_drc $drc -droute_end_iter 15 -verbose 1"} message]} {
     set file [open $log]
     set lost [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} "[read $file]\n$message"]
     close $file
-    if {![llength $lost] || [incr tries] > 3} {
+    if {![llength $lost]} {
       error "detailed route of the ECO: $message"
     }
-    foreach {line name} $lost {
-      set iterm [$block findITerm [string map {\\ {}} $name]]
-      if {$iterm ne "NULL" && [set net [$iterm getNet]] ne "NULL" && [$net getWire] ne "NULL"} {
+    puts $summary "incremental route stopped: [lindex $lost 0]; every signal wire but the clock's routed again"
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        puts $summary "wires destroyed after DRT-1231: [$net getName]"
       }
     }
+    tee -file $log "detailed_route -output_drc $drc -droute_end_iter 15 -verbose 1"
   }
   check_antennas
   set violations 0

@@ -3,9 +3,9 @@ ECO_LOGS := $(ECO)/logs
 ECO_REPORTS := $(ECO)/reports
 ECO_DIGESTS := $(ECO)/digests
 ECO_SDC := $(ECO)/spgemm_eco.sdc
-ECO_THREADS ?= 4
+ECO_THREADS ?= 8
 ECO_OPENROAD := openroad -no_init -exit -threads $(ECO_THREADS)
-ECO_SIGNOFF_CORES ?= 6
+ECO_SIGNOFF_CORES ?= 8
 ECO_CHECKS := build/checks/spgemm_eco
 SOURCES_eco := $(SDC) eco/spgemm_eco.sdc.patch $(SETUP) flow/eco.tcl flow/image.tcl
 
@@ -56,8 +56,8 @@ $(ECO)/final.spef: $(ECO)/final.odb $(ECO_DIGESTS)/extract.sha256 | $(ECO_LOGS)
 eco-signoff: eco $(ECO)/start.spef $(ECO)/final.spef
 	signoff run signoff/spgemm_eco.toml --record -j $(ECO_SIGNOFF_CORES) --out build/signoff/spgemm_eco; \
 	  echo $$? > $(ECO)/signoff_status
-	$(MAKE) -k eco-checks
-	exit $$(cat $(ECO)/signoff_status)
+	$(MAKE) -k eco-checks; echo $$? > $(ECO)/checks_status
+	exit $$(( $$(cat $(ECO)/signoff_status) || $$(cat $(ECO)/checks_status) ))
 
 # slack of the C and R paths on the start and on the ECO, extracted, under the ECO's budgets
 eco-interface: $(ECO)/start.spef $(ECO)/final.spef $(ECO_SDC)

@@ -21,12 +21,14 @@ ci-early: ci-place
 ci: ci-bench ci-early check-floorplan
 
 # The sign-off run stands on a line of its own, because make -n still runs a line that holds
-# $(MAKE). Its status is kept so that the own checks run after a failed verdict too.
+# $(MAKE). Its status is kept so that the own checks and the ECO revision run after a failed
+# verdict too; the ECO is built from the base's final database and signed off after it.
 signoff: final
 	@mkdir -p build/signoff
 	signoff run $(CONFIG) --record -j $(SIGNOFF_CORES); echo $$? > build/signoff/status
-	$(MAKE) -k own-checks
-	exit $$(cat build/signoff/status)
+	$(MAKE) -k own-checks; echo $$? > build/signoff/checks_status
+	$(MAKE) eco-signoff; echo $$? > build/signoff/eco_status
+	exit $$(( $$(cat build/signoff/status) || $$(cat build/signoff/checks_status) || $$(cat build/signoff/eco_status) ))
 
 own-checks: final build/spgemm/final.spef
 	$(MAKE) -k scan-shift xcheck XCHECK_NETLIST=build/spgemm/final.v vt-mix clock-report \
