@@ -27,6 +27,8 @@ SETUP := flow/setup.tcl
 VIEWS := $(BUILD)/views/spgemm.lef $(BUILD)/views/spgemm_ss.lib $(BUILD)/views/spgemm_ff.lib
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 SDC := constraints/spgemm.sdc
+# timing of the final route, each mode and corner in a session of its own
+ROUTE_CHECKS := $(foreach mode,func shift,$(foreach corner,ss ff,$(REPORTS)/route_check_$(mode)_$(corner).txt))
 
 # Each stage depends on a digest of its sources, which is rewritten only when their content
 # changes, so that a fresh checkout over a kept build folder redoes only the stages whose sources
@@ -142,8 +144,6 @@ $(BUILD)/5_4_shift.odb: $(BUILD)/5_4_shift_ss.odb $(BUILD)/5_4_shift_ss.spef $(c
 $(BUILD)/5_4_shift.spef: $(BUILD)/5_4_shift.odb $(call digest,extract) | $(LOGS)
 	EXTRACT_DB=5_4_shift.odb EXTRACT_SPEF=5_4_shift.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_shift.log
 
-# timing of the final route, each mode and corner in a session of its own
-ROUTE_CHECKS := $(foreach mode,func shift,$(foreach corner,ss ff,$(REPORTS)/route_check_$(mode)_$(corner).txt))
 $(ROUTE_CHECKS) &: $(BUILD)/5_4_shift.spef $(call digest,route_check) | $(LOGS)
 	for mode in func shift; do for corner in ss ff; do \
 	  CHECK_DB=5_4_shift.odb CHECK_SPEF=5_4_shift.spef CHECK_MODE=$$mode CHECK_CORNER=$$corner \
