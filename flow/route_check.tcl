@@ -8,8 +8,9 @@ design_settings
 set mode $::env(CHECK_MODE)
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
-read_sdc $sdc_file
+# parasitics first: the SDC's port budgets take the register at the mean clock arrival on read
 read_spef $build/$::env(CHECK_SPEF)
+read_sdc $sdc_file
 
 set file [open $build/reports/$::env(CHECK_OUT) w]
 foreach side {max min} {

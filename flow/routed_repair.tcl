@@ -8,6 +8,16 @@ read_db $build/$::env(REPAIR_DB)
 set mode [expr {[info exists ::env(REPAIR_MODE)] ? $::env(REPAIR_MODE) : "func"}]
 design_settings
 set ::clock_tree_built 1
+# The parasitics come before the SDC, whose port budgets take the register that stands at the
+# mean clock arrival when it is read. Read first, the SDC took one 12 ps later at FF and showed
+# +10.8 ps of hold where sign-off saw -1.2 ps (scan_in[10], run full3-l7).
+if {[llength $corners] > 1} {
+  foreach corner $corners {
+    read_spef -corner $corner $build/$::env(REPAIR_SPEF)
+  }
+} else {
+  read_spef $build/$::env(REPAIR_SPEF)
+}
 if {$mode eq "shift"} {
   set ::SIGNOFF_MODE shift
   read_sdc $sdc_file
@@ -20,13 +30,6 @@ if {$mode eq "shift"} {
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set reports $build/reports
 set block [ord::get_db_block]
-if {[llength $corners] > 1} {
-  foreach corner $corners {
-    read_spef -corner $corner $build/$::env(REPAIR_SPEF)
-  }
-} else {
-  read_spef $build/$::env(REPAIR_SPEF)
-}
 
 proc worst {file label} {
   global corners mode

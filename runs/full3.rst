@@ -179,3 +179,62 @@ on its estimate before it stopped; the DRT-1231 at ``bus_data[86]`` SI; the cras
 read; and the own checks (scan shift, four-state reset, Vt mix, clock report, floorplan), which
 did not run on this database. The ECO trial found 63 clock buffers that are not LVT on the same
 routed database, so the Vt check is expected to fail until that is traced.
+
+Routed repair, second form
+--------------------------
+
+The next session took the three open items at their causes, on full3-l7's routed database as it
+stood (make rebuilt no earlier stage: their digests matched).
+
+Timing read. The signal 11 was not in ``find_timing_paths``: the stack trace of
+``flow/route_check.tcl`` on ``5_route.odb`` ends in ``sta::CheckFanouts::check``, called by
+``sta::max_fanout_violation_count``. The read no longer counts fanout (the SDC sets no fanout
+limit; sign-off's electrical check counts it). On ``5_route.odb`` it then gave func SS setup
+-2.5 ps, hold +13.8 ps, 3 slew pins, as the probe sign-off did.
+
+DRT-1231. The cells within 2 um of ``bus_data[86]$_DFF_P_`` were the same before and after the
+repair (a dump of both databases): no new hold buffer stood beside the SI pin, so the cause
+written above was wrong, and the real one was not found. The incremental route's iteration 0
+also covers the whole die (12.6 minutes here against 18.9 for the first full one). The func
+round of the routed repair (now ``flow/routed_repair.tcl``, so that the global-route repairs in
+``flow/route_repair.tcl`` kept their digest) therefore routes every signal wire again on the
+kept global route. The shift rounds route incrementally and fall back to the same full route on
+DRT-1231.
+
+Vt. The 63 clock cells that were not LVT are the tree builder's dummy loads (``clkload*``) below
+the test clock mux's AND2 and AO21 gates, which the tree stage's swap does not pass; they are
+in ``4_cts.odb`` already. The routed repair swaps buffers and inverters reached through any cell
+but a register or macro (18), and the finish stage the 45 of the CKINVDC kind that its pattern
+missed, before fill. The twins differ only in their implant layers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - round
+     - result
+   * - func, SS and FF (setup margin 10 ps, hold margin 5 ps)
+     - setup -2.5 ps at SS and hold -1.2 ps at FF before; +11.8 ps and +5.0 ps estimated after;
+       86 cells added, 2 resized, 173 nets rewired, 18 LVT swaps
+   * - detailed route of every signal wire
+     - 18,319, 2,122, 1,148, 14, 1, 1 and 0 violations after iterations 0 to 6 (12.6, 19.1,
+       10.1, 5.0, 0.3, 0.3 and 0.7 minutes at 14 threads); 785,334 um of wire
+   * - shift, SS
+     - hold +9.0 ps; nothing to repair, no route
+   * - shift, FF
+     - hold +3.6 ps; nothing to repair, no route
+
+Timing read on the extracted final route (``reports/route_check_*.txt``), one corner and mode a
+session:
+
+=========  ==========  ==========  ==================
+mode       corner      setup WNS   hold WNS
+=========  ==========  ==========  ==================
+func       SS          +10.8 ps    +15.6 ps
+func       FF          +249.0 ps   +3.6 ps
+shift      SS          +512.4 ps   +9.0 ps
+shift      FF          +795.9 ps   +3.6 ps
+=========  ==========  ==========  ==================
+
+No pin over its slew or capacitance limit in any of the four. The final database has 70,787
+cells with taps (fill left out), 10,183.9 um2 of cell area and 60.3% utilization.
