@@ -59,7 +59,18 @@ south, west half       ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
 =====================  ==================================================================
 
 The ECO moves only the C stream pins (``c_valid``, ``c_ready``, ``c_data``). Every other pin, the
-outline and the SRAMs keep their places. The LEF of each revision gives the exact pin positions.
+outline and the SRAMs keep their places. The LEF of each revision gives the exact pin positions,
+and the interface document gives both pin maps.
+
+==================  ========  ==================================================================
+edge                layer     spacing
+==================  ========  ==================================================================
+west, east          M4        at least two M4 tracks (96 nm) between neighbours
+north, south        M5        at least two M5 tracks; the ECO's C pins skip the tracks under the
+                              block's M5 supply straps
+==================  ========  ==================================================================
+
+The die is 240.89 x 181.71 um (43,773 um2) in both revisions, with the core 2.16 um inside it.
 
 The AXI signals that are not ports (``arlock``, ``arcache``, ``arprot``, ``arqos``,
 ``arregion``) are tied at the interconnect. Every read is one 32-byte beat, with ``arlen`` 0,
@@ -93,18 +104,65 @@ block are bounded by 1.25 ns and need no constraint at the top.
 Power
 -----
 
-The supply pins of the block are on M9, in the top mesh of M8 and M9. The block uses no signal
-routing above M7, and M8 and M9 carry only power. Its static IR drop limit is 3% on each rail,
-measured from its own M9 pins at the power of the sustained workload. That drop adds to the
-drop of the top-level grid up to those pins, so the top's budget must leave 3% on each rail for
-the block. The SRAM power figures in that analysis are estimates (4 mW for each 64 x 256, 2 mW
-for each queue and 1.5 mW for each tag SRAM).
+The block's supply pins are its top mesh on M9: vertical straps 1.6 um wide, every 20 um,
+VDD and VSS alternating 10 um apart (12 pin shapes each), above an M8 mesh of the same pitch.
+Below them M7 lands only under the vias, M5 and M6 straps run at 5.4 um, and the cell rails are
+on M1 and M2; each SRAM's M4 supply pins are reached from M5 straps over it. The top grid joins
+the block by M9 straps on the block's strap positions, or by its own M9 mesh over the block on
+the same 20 um pitch, so that each of the block's M9 pins lies under a top strap of its net. The
+block uses M8 and M9 for power only.
+
+Static IR drop, measured by sign-off from the block's own M9 pins taken as ideal supplies, at the
+power of the sustained workload (114.0 mW at TT):
+
+==========  ===================  ======================================  ==================
+rail        drop in the block    share of the 3% left to the top         run
+==========  ===================  ======================================  ==================
+VDD         1.99% (13.9 mV)      1.01%                                   full3-l7 probe2
+VSS         1.68% (11.7 mV)      1.32%                                   full3-l7 probe2
+==========  ===================  ======================================  ==================
+
+The drops of the two levels add, so the top's grid, from its bumps to the block's M9 pins, must
+stay within the share in the table. The SRAM power in that analysis is an estimate (4 mW for each
+64 x 256, 2 mW for each queue and 1.5 mW for each tag SRAM, against typical-only models), and so
+are the drop and the power.
+
+Keep-outs
+---------
+
+The block occupies M1 to M9 over its whole outline, and its abstract LEF marks them obstructed:
+the top routes no signal across the block. Its pins are reached from outside the outline on
+their own layers (M4 on the west and east edges, M5 on the north and south edges). Inside, the
+SRAMs keep a 2 um placement halo, and the channels between the data SRAMs hold logic to 45%
+density; neither concerns the top.
+
+Clock insertion delay
+---------------------
+
+The top's clock tree should reach ``clk`` early by the block's insertion delay, so that the
+block's registers see the top's clock. The figures are the mean arrival of ``clk`` at the
+block's port registers from its ``clk`` pin, as sign-off measures them, with the block's
+registers' spread about it.
+
+=============================  ==========  ==========  ==========  ==================
+figure                         SS          TT          FF          run
+=============================  ==========  ==========  ==========  ==================
+mean arrival, port registers   609.4 ps    462.8 ps    378.5 ps    full3-l7 probe2
+port registers' spread         30.8 ps     32.8 ps     33.4 ps     full3-l7 probe2
+``apb_clk``, APB registers     189.9 ps    133.3 ps    102.0 ps    full3-l7 probe2
+=============================  ==========  ==========  ==========  ==================
+
+The ECO revision keeps the clock tree as built (its sign-off holds every register's arrival to
+the base's), so these figures hold for both revisions. The SRAMs' clock pins are on the register
+tree, so no SRAM arc changes them, but paths into and out of the SRAMs are estimates.
 
 Scan
 ----
 
 The block has 16 scan chains, balanced to within one flop, on ``scan_in[15:0]`` and
-``scan_out[15:0]``. They shift on ``clk`` at 100 MHz while ``scan_en`` is high. ``test_mode``
+``scan_out[15:0]``: chain 0 has 825 flops and chains 1 to 15 have 826 each, 13,215 in all (run
+full3-l7; the list is ``build/spgemm/scan_chains.txt``). The chains invert, since the scan flop
+has only QN; ``make scan-shift`` shifts a pattern through every chain of the final netlist. They shift on ``clk`` at 100 MHz while ``scan_en`` is high. ``test_mode``
 is static and must be high for the whole test: it gives the APB registers ``clk`` and opens every
 clock gate. ``apb_clk`` is not used in test. In functional use ``test_mode`` and ``scan_en`` must
 be tied or held low. The synchronizers' first stages are the only registers outside the chains.
@@ -112,7 +170,10 @@ be tied or held low. The synchronizers' first stages are the only registers outs
 Hand-off
 --------
 
-Each revision is handed over with:
+``make views`` builds the base's views into ``build/spgemm/views`` and ``make eco-views`` the ECO
+revision's into ``build/spgemm/eco/views``, each from its final database; ``make model-check``
+and ``make pin-check`` (and their ``eco-`` twins) compare the models with flat timing of the
+routed block and the LEF with its GDS and the pin map. Each revision is handed over with:
 
 * the routed database,
 * GDS and LEF,

@@ -238,3 +238,40 @@ shift      FF          +795.9 ps   +3.6 ps
 
 No pin over its slew or capacitance limit in any of the four. The final database has 70,787
 cells with taps (fill left out), 10,183.9 um2 of cell area and 60.3% utilization.
+
+Probe sign-off of the repaired database
+---------------------------------------
+
+``make gds`` built the final database from that chain (commit "Finish: the clock tree's CKINVDC
+dummy loads ...") and ``signoff run signoff/spgemm.toml --out build/signoff/probe2 -j 7`` ran on it
+(24 minutes, beside the ECO trial). Not a deciding run::
+
+    SIGNOFF FAIL spgemm (not signed off): 26 passed; failed: electrical, record; open: slack
+
+electrical failed only on its pending row: no pin is over a slew or capacitance limit in any mode
+or corner (worst slew 285.4 ps at SS). record failed because cell area and wire moved from
+full2-l7's recorded figures. Open is one hold endpoint at FF, in func and in shift::
+
+    hold/func/FF: -0.001155 ns, scan_in[10] to lanes[6].u_lane.fetch_left[14]$_DFF_P_/SI
+
+The repair's own timing read put this path at +10.8 ps. The SDC's port budgets are placed at the
+register nearest the mean clock arrival when the SDC is read, and the repair and the timing read
+read it before the parasitics: at FF that took ``lanes[1].u_lane.fetch_left[10]`` at 366.1 ps,
+where sign-off, with its parasitics in, takes ``fold_data[5]`` at 354.1 ps. The same session with
+the SPEF read first gives -1.2 ps, as sign-off does. Both scripts now read the parasitics first,
+and the routed repair runs again.
+
+=====================================  ==========  ==========  ==========
+figure                                 SS          TT          FF
+=====================================  ==========  ==========  ==========
+setup WNS, func                        +10.8 ps    +178.5 ps   +262.8 ps
+hold WNS, func                         +15.6 ps    +9.5 ps     -1.2 ps
+setup WNS, shift                       +523.7 ps   +705.5 ps   +809.6 ps
+hold WNS, shift                        +9.0 ps     +8.4 ps     -1.2 ps
+port-register skew, clk (limit 62.5)   30.8 ps     32.8 ps     33.4 ps
+mean clk arrival at port registers     609.4 ps    462.8 ps    378.5 ps
+=====================================  ==========  ==========  ==========
+
+Routing 0 markers, DRC and LVS clean, static IR drop 1.99% (13.9 mV) on VDD and 1.68% on VSS,
+power 114.0 mW at TT, 63,989 placed cells, 9,985.6 um2 of cell area, 60.3% utilization, 783 mm
+of wire, clock slew at TT 54.4 ps.
