@@ -74,6 +74,6 @@ eco-interface: $(ECO)/start.spef $(ECO)/final.spef $(ECO_SDC)
 eco-checks: eco $(ECO)/start.spef $(ECO)/final.spef
 	$(MAKE) -k CHECKS_DIR=$(ECO_CHECKS) LOGS=$(ECO_LOGS) THREADS=$(ECO_THREADS) \
 	  SCAN_NETLIST=$(ECO)/final.v XCHECK_NETLIST=$(ECO)/final.v VT_DESIGN=$(ECO)/final.odb \
-	  CTS_ODB=$(ECO)/final.odb CTS_SPEF=$(ECO)/final.spef FLOORPLAN_DB=$(ECO)/final.odb PIN_MAP=eco \
+	  CTS_ODB=$(ECO)/final.odb CTS_SPEF=$(ECO)/final.spef FLOORPLAN_DB=$(ECO)/final.odb PIN_MAP=eco JUDGE_UTILIZATION=0 \
 	  BASE_ODB=$(ECO)/start.odb BASE_SPEF=$(ECO)/start.spef ECO_ODB=$(ECO)/final.odb ECO_SPEF=$(ECO)/final.spef \
 	  scan-shift xcheck vt-mix clock-report check-floorplan eco-limits eco-interface

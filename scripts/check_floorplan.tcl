@@ -29,8 +29,13 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
-if {abs($utilization - $target) > $tolerance} {
+# The target holds for the placed design. JUDGE_UTILIZATION=0 reports it only, for a routed
+# database whose tree, repairs and hold buffers came after the floorplan (the ECO's).
+set judge [expr {![info exists ::env(JUDGE_UTILIZATION)] || $::env(JUDGE_UTILIZATION)}]
+if {$judge && abs($utilization - $target) > $tolerance} {
   fail [format "utilization %.1f%% is not within %.0f points of %.0f%%" $utilization $tolerance $target]
+} elseif {!$judge} {
+  puts [format "utilization %.1f%% reported, not judged: the %.0f%% target is the placed design's" $utilization $target]
 }
 
 # macros: count, orientation, pins facing a free channel, halos and cut rows
