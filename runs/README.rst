@@ -195,6 +195,17 @@ file.
      - 0 after iteration 6
      - 67,704 after the tree (2,917 hold buffers)
      - n/a
+   * - full3-l7 probe2
+     - 3088e76 (routed repair of every wire, clock dummy loads LVT), signoff run outside make
+     - final database and sign-off (SIGNOFF FAIL: hold open, electrical and record on stale rows)
+     - 7
+     - +10.8 (SS, sign-off)
+     - 0
+     - -1.2 (FF, 1 endpoint; the repair read its SDC before its SPEF); +9.0 (shift SS)
+     - 0
+     - 0 markers, DRC and LVS clean
+     - 63,989 placed (70,787 with taps)
+     - 9,985.6 um2 cells, 60.3%
 
 Records: ``synth_lanes.rst``, ``place.rst``, ``cts_route.rst``, ``cts_route2.rst``,
 ``cts_route3.rst``, ``route4.rst``, ``signoff1.rst``, ``full2.rst``, ``full3.rst``, ``views.rst``.
