@@ -3,7 +3,8 @@ ECO_LOGS := $(ECO)/logs
 ECO_REPORTS := $(ECO)/reports
 ECO_DIGESTS := $(ECO)/digests
 ECO_SDC := $(ECO)/spgemm_eco.sdc
-ECO_THREADS ?= 8
+# 6 threads beside the base's sign-off run on 8 cores
+ECO_THREADS ?= 6
 ECO_OPENROAD := openroad -no_init -exit -threads $(ECO_THREADS)
 ECO_SIGNOFF_CORES ?= 8
 ECO_CHECKS := build/checks/spgemm_eco

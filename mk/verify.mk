@@ -20,12 +20,15 @@ ci-early: ci-place
 
 ci: ci-bench ci-early check-floorplan
 
-# The sign-off run stands on a line of its own, because make -n still runs a line that holds
-# $(MAKE). Its status is kept so that the own checks and the ECO revision run after a failed
-# verdict too; the ECO is built from the base's final database and signed off after it.
+# The ECO revision needs only the base's final database, so it is built beside the base's
+# sign-off run, and signed off after the base's own checks. That line names make itself rather
+# than $(MAKE), because make -n runs a line that holds $(MAKE), and this one holds the sign-off
+# run. Each status is kept, so that every step runs after a failed one too.
 signoff: final
 	@mkdir -p build/signoff
-	signoff run $(CONFIG) --record -j $(SIGNOFF_CORES); echo $$? > build/signoff/status
+	make eco > build/signoff/eco_build.log 2>&1 & \
+	  signoff run $(CONFIG) --record -j $(SIGNOFF_CORES); echo $$? > build/signoff/status; \
+	  wait $$!; echo $$? > build/signoff/eco_build_status
 	$(MAKE) -k own-checks; echo $$? > build/signoff/checks_status
 	$(MAKE) eco-signoff; echo $$? > build/signoff/eco_status
 	exit $$(( $$(cat build/signoff/status) || $$(cat build/signoff/checks_status) || $$(cat build/signoff/eco_status) ))
