@@ -207,5 +207,18 @@ file.
      - 63,989 placed (70,787 with taps)
      - 9,985.6 um2 cells, 60.3%
 
+   * - release-1.0
+     - 839e164, make signoff from a clean checkout over full3-l7's build folder
+     - base signed off (SIGNOFF PASS); ECO revision routing again after DRT-1231
+     - 7
+     - +12.8 (SS, sign-off)
+     - 0
+     - +3.1 (FF, func and shift); +9.9 (shift SS)
+     - 0 (full3-l7)
+     - 0 markers, DRC and LVS clean
+     - 63,991 placed (70,789 with taps), 4,590 hold buffers
+     - 9,985.8 um2 cells, 60.3%
+
 Records: ``synth_lanes.rst``, ``place.rst``, ``cts_route.rst``, ``cts_route2.rst``,
-``cts_route3.rst``, ``route4.rst``, ``signoff1.rst``, ``full2.rst``, ``full3.rst``, ``views.rst``.
+``cts_route3.rst``, ``route4.rst``, ``signoff1.rst``, ``full2.rst``, ``full3.rst``,
+``views.rst``, ``eco.rst``, ``release.rst``.

@@ -1,16 +1,16 @@
 name,figure,value
 spgemm,bench_cycles,2326
 spgemm,bench_products_per_kcycle,1000
-spgemm,cell_area_um2,10309.3
+spgemm,cell_area_um2,9985.83
 spgemm,core_area_um2,41965.9
 spgemm,die_area_um2,43772.8
 spgemm,excepted_endpoints,620
 spgemm,exceptions,13
-spgemm,hold_slack_ns,-0.011397
+spgemm,hold_slack_ns,0.003138
 spgemm,max_delays_ns,1.25
 spgemm,period_ns,1.25
-spgemm,power_mw,113.865
-spgemm,setup_slack_ns,-0.008444
+spgemm,power_mw,113.976
+spgemm,setup_slack_ns,0.012774
 spgemm,synth_cells,52606
 spgemm,timed_endpoints,72693
-spgemm,wire_length_um,716908
+spgemm,wire_length_um,783503
