@@ -9,7 +9,7 @@ Hand-off. ``make views`` builds them for the base from ``build/spgemm/final.odb`
 the routed block, and ``make pin-check`` and ``make eco-pin-check`` compare each LEF with its GDS
 and with the interface's pin map.
 
-Neither final database existed while this record was written. Run full3-l7 was still in its
+When this record was first written, neither final database existed. Run full3-l7 was still in its
 repair on routed parasitics (``5_3_repair.odb``) at 01:46 UTC, and the ECO had not started, so ``make views`` and the
 checks were not run on either revision. The figures below come from the development copies
 named with each table.
@@ -246,3 +246,25 @@ walk the flow's own rules for ``final.odb``, so they must run only once the flow
 The models cover the functional mode only. Shift-mode paths are not modelled and were not
 checked. The check times 30 ports, a few of each interface, and leaves ``rst_n``, ``apb_rst_n``
 and the scan ports out.
+
+Release 1.0, base
+-----------------
+
+``make views``, ``make model-check`` and ``make pin-check`` ran at commit fa17fb6 (the views'
+sources as at 839e164) on the base's final database of run release-1.0, beside that run. Each
+corner's model was written in sessions of its own. Largest difference, model slack less flat
+slack, in ps, over the ports of each interface (the number of port checks in brackets):
+
+==============  ==============  ==============  ==============  ==============
+interface       setup, SS       hold, SS        setup, FF       hold, FF
+==============  ==============  ==============  ==============  ==============
+A stream (4)    +1.41           +1.22           +0.77           +0.55
+AXI AR (5)      +1.35           +1.03           +0.62           +0.32
+AXI R (7)       +1.33           +0.51           +0.69           -0.25
+C stream (4)    +0.44           +1.23           -0.28           +0.54
+APB (10)        +0.46           +0.37           +0.39           -0.32
+==============  ==============  ==============  ==============  ==============
+
+``model_check: PASS every slack within 5.0 ps`` at SS and at FF. The pin check found 604 LEF
+pins (602 signal) against 626 GDS pin shapes and 604 labels, the C stream from y 83.856 to
+90.120 um as in the pin map: ``pin_check: PASS``.
