@@ -113,13 +113,13 @@ the same 20 um pitch, so that each of the block's M9 pins lies under a top strap
 block uses M8 and M9 for power only.
 
 Static IR drop, measured by sign-off from the block's own M9 pins taken as ideal supplies, at the
-power of the sustained workload (114.0 mW at TT):
+power of the sustained workload (114.0 mW at TT, run release-1.0):
 
 ==========  ===================  ======================================  ==================
 rail        drop in the block    share of the 3% left to the top         run
 ==========  ===================  ======================================  ==================
-VDD         1.99% (13.9 mV)      1.01%                                   full3-l7 probe2
-VSS         1.68% (11.7 mV)      1.32%                                   full3-l7 probe2
+VDD         1.99% (13.9 mV)      1.01%                                   release-1.0
+VSS         1.68% (11.7 mV)      1.32%                                   release-1.0
 ==========  ===================  ======================================  ==================
 
 The drops of the two levels add, so the top's grid, from its bumps to the block's M9 pins, must
@@ -142,14 +142,15 @@ Clock insertion delay
 The top's clock tree should reach ``clk`` early by the block's insertion delay, so that the
 block's registers see the top's clock. The figures are the mean arrival of ``clk`` at the
 block's port registers from its ``clk`` pin, as sign-off measures them, with the block's
-registers' spread about it.
+registers' spread about it. All registers on ``clk`` see 527.1 to 696.3 ps at SS (clock report,
+release-1.0).
 
 =============================  ==========  ==========  ==========  ==================
 figure                         SS          TT          FF          run
 =============================  ==========  ==========  ==========  ==================
-mean arrival, port registers   609.4 ps    462.8 ps    378.5 ps    full3-l7 probe2
-port registers' spread         30.8 ps     32.8 ps     33.4 ps     full3-l7 probe2
-``apb_clk``, APB registers     189.9 ps    133.3 ps    102.0 ps    full3-l7 probe2
+mean arrival, port registers   609.5 ps    463.0 ps    378.7 ps    release-1.0
+port registers' spread         32.0 ps     33.7 ps     34.2 ps     release-1.0
+``apb_clk``, APB registers     190.3 ps    133.5 ps    102.1 ps    release-1.0
 =============================  ==========  ==========  ==========  ==================
 
 The ECO revision keeps the clock tree as built (its sign-off holds every register's arrival to
