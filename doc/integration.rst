@@ -141,15 +141,15 @@ Clock insertion delay
 
 The top's clock tree should reach ``clk`` early by the block's insertion delay, so that the
 block's registers see the top's clock. The figures are the mean arrival of ``clk`` at the
-block's port registers from its ``clk`` pin, as sign-off measures them, with the block's
-registers' spread about it. All registers on ``clk`` see 527.1 to 696.3 ps at SS (clock report,
+block's port registers from its ``clk`` pin, as sign-off measures them, with the port register
+farthest from that mean. All registers on ``clk`` see 527.1 to 696.3 ps at SS (clock report,
 release-1.0).
 
 =============================  ==========  ==========  ==========  ==================
 figure                         SS          TT          FF          run
 =============================  ==========  ==========  ==========  ==================
 mean arrival, port registers   609.5 ps    463.0 ps    378.7 ps    release-1.0
-port registers' spread         32.0 ps     33.7 ps     34.2 ps     release-1.0
+worst port register offset     32.0 ps     33.7 ps     34.2 ps     release-1.0
 ``apb_clk``, APB registers     190.3 ps    133.5 ps    102.1 ps    release-1.0
 =============================  ==========  ==========  ==========  ==================
 
