@@ -209,7 +209,8 @@ file.
 
    * - release-1.0
      - 839e164, make signoff from a clean checkout over full3-l7's build folder
-     - base signed off (SIGNOFF PASS); ECO revision routing again after DRT-1231
+     - base SIGNOFF PASS; ECO SIGNOFF FAIL (electrical: 4 slew pins at SS), its own checks and
+       ECO limits pass
      - 7
      - +12.8 (SS, sign-off)
      - 0

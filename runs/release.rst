@@ -73,10 +73,83 @@ which the tree clocks 30.8 to 78.4 ps after it.
 ECO revision, ``spgemm_eco``
 ----------------------------
 
-The ECO's incremental detailed route stopped in iteration 0 with::
+``make eco`` ran beside the base's sign-off at 6 threads. The pin move and the repair (with the
+clock tree and every cell outside the moved and tightened paths held) added 62 buffers and moved
+the 66 C port buffers; 195 nets were rewired. The incremental detailed route stopped in iteration
+0 with::
 
     [ERROR DRT-1231] Pin lanes\[4\].u_lane.head_line\[16\]$_DFF_P_/SE does not have access point
 
 on a pin that the ECO did not touch, and the stage routed every signal wire but the clock's again
-on the kept global route, as it is written to. That route was still running when this record was
-written.
+on the kept global route, as written. That route took 2 hours 7 minutes at 6 threads, and its
+report left 78 violations after iteration 15; sign-off's routing check counts 0 router markers,
+0 opens and 0 shorts, and DRC and LVS are clean. The whole run, from 06:19 to 09:31 UTC, took
+3 hours 12 minutes, most of it the ECO's route.
+
+::
+
+    SIGNOFF FAIL spgemm_eco (not signed off): 28 passed; failed: electrical
+
+``frozen`` passed all 11 items (ports, logic, clock tree, pins and pin order outside ``c_*``,
+outline, V7 to M9). ``electrical`` failed on 4 pins over the slew limit at SS, in func and shift:
+``output9196/A`` at 354.2 ps and ``_80870_/Y`` at 343.9 ps are the worst, on the C output path that
+the move stretched to the south edge. The ECO's ``repair_design`` ran on placement parasitics
+with a 20% margin, and the extracted wire came out longer. This is one attempt; the class stands
+in ``signoff/pending`` (``spgemm_eco:electrical``). Repairing it needs the ECO's repair on extracted
+parasitics of its routed database, as the base's routed repair does.
+
+=====================================  ==========  ==========  ==========
+figure                                 SS          TT          FF
+=====================================  ==========  ==========  ==========
+setup WNS, func                        +16.0 ps    +165.3 ps   +240.7 ps
+hold WNS, func                         +17.3 ps    +9.8 ps     +2.2 ps
+setup WNS, shift                       +523.0 ps   +704.3 ps   +809.3 ps
+hold WNS, shift                        +8.6 ps     +9.8 ps     +2.2 ps
+worst port register from the mean      31.9 ps     33.7 ps     34.2 ps
+=====================================  ==========  ==========  ==========
+
+IR drop 1.99% (VDD), power 114.0 mW, 64,053 placed cells, 9,992.1 um2, 60.4%, 787.0 mm of wire,
+clock skew 167.7 ps, clock slew at TT 55.5 ps.
+
+Own checks of the ECO (``make eco-checks``, in the run): scan shift, four-state reset, Vt mix,
+clock report, floorplan (pins on their edges in the ECO pin map; utilization 60.4% reported, not
+judged) and the ECO limits all pass::
+
+    clock tree cells in the base: 4713, changed: 0
+    cells, taps, fill and decaps left out: 63991 in the base, added 62, moved 66 (0.20%, limit 2%), resized 0, removed 0
+    flop clock arrival, SS func: 13222 flops, worst change -1.62 ps (lanes[3].u_lane.slots[1].buffer[25]$_DFF_P_), limit 5 ps
+    flop clock arrival, SS shift: 13222 flops, worst change -1.86 ps (u_regs.cycles[16]$_SDFFE_PN0P_), limit 5 ps
+    flop clock arrival, FF func: 13222 flops, worst change -1.15 ps, limit 5 ps
+    flop clock arrival, FF shift: 13222 flops, worst change -1.46 ps, limit 5 ps
+    eco_limits: PASS
+
+Interface slack under the ECO's budgets, extracted, before (the base's final database) and
+after (the ECO's), in ps (``make eco-interface``):
+
+===========================  ==========  ==========  ==========  ==========
+path                         before SS   after SS    before FF   after FF
+===========================  ==========  ==========  ==========  ==========
+C outputs, setup             +362.4      +270.7      +501.1      +446.5
+C outputs, hold              +75.5       +137.3      +25.6       +58.6
+``c_ready``, setup           +33.8       +10.8       +250.8      +225.8
+``c_ready``, hold            +43.2       +76.6       +44.1       +70.2
+R inputs, setup              +87.2       +89.2       +268.1      +267.6
+R inputs, hold               +67.1       +66.4       +21.5       +20.7
+===========================  ==========  ==========  ==========  ==========
+
+``c_ready`` keeps 10.8 ps at SS after the move. The R inputs meet the 125 ps tighter budget with
+no new cell. The ECO's views (``make eco-views``) were not built: the ECO's final database came
+too late in the session.
+
+Left open
+---------
+
+* ``spgemm_eco``: 4 slew pins at SS (above).
+* The ECO's route: incremental routing lost an untouched pin's access point (DRT-1231) here as in
+  the base's routed repair, and the full fallback costs two hours at 6 threads.
+* ``make eco-views`` and ``make eco-model-check`` / ``eco-pin-check`` did not run.
+* ``make signoff`` exits with status 1 because of the ECO's verdict.
+* Repeated code: the clock Vt swap stands in ``flow/cts.tcl``, ``flow/routed_repair.tcl`` and
+  ``flow/finish.tcl``, and the repair and reroute steps in ``flow/route_repair.tcl``,
+  ``flow/routed_repair.tcl`` and ``flow/eco.tcl``. Merging them changes stage scripts and so
+  reruns the flow from the tree; it waits for the next full pass.
