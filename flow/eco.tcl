@@ -274,12 +274,15 @@ foreach net [$block getNets] {
 }
 puts $summary "cells free for repair: [dict size $cone], nets: [dict size $free_nets]"
 
-# Repair of the freed paths, with the slew limit kept 20% short. Setup is repaired to 75 ps,
+# Repair of the freed paths, with the slew limit kept 35% short. The stretched C nets run 86 um
+# from an INVx1 to the port buffer, and their extracted capacitance spread from 9.0 to 20.9 fF
+# (0.15 fF/um on average, 0.17 estimated): with 20% kept, output9196/A was estimated at 247 ps
+# and extracted at 354 ps against 320 (run release-1.0). Setup is repaired to 75 ps,
 # because on the routed base the placement estimate read c_ready's path 71 ps better than its
 # extraction (run eco-l7). Pin swaps, clones and buffer removal are left out, because they
 # connect pins to nets that may be frozen (ODB-0373). A timing repair that still stops on a
 # frozen object keeps what it has done, and its error goes into the summary.
-repair_design -slew_margin 20
+repair_design -slew_margin 35
 if {[catch {repair_timing -setup -setup_margin 75 -repair_tns 100 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal} message]} {
   puts $summary "setup repair stopped: $message"
 }
