@@ -22,9 +22,11 @@ $(ECO) $(ECO_REPORTS) $(ECO_DIGESTS) $(filter-out $(LOGS),$(ECO_LOGS)):
 $(ECO_DIGESTS)/%.sha256: FORCE | $(ECO_DIGESTS)
 	@sha256sum $(SOURCES_$*) > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# written through standard output: patch refuses an output path that passes a symbolic link
+# Written through standard output: patch refuses an output path that passes a symbolic link.
+# Like a digest, it is replaced only when its content changes, so that a new checkout does not
+# route the ECO again.
 $(ECO_SDC): $(SDC) eco/spgemm_eco.sdc.patch | $(ECO)
-	patch -s -o - $(SDC) eco/spgemm_eco.sdc.patch > $@.new && mv $@.new $@
+	patch -s -o - $(SDC) eco/spgemm_eco.sdc.patch > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
 # The start is a copy of the base's final database, renewed only when that changes. It is
 # compared rather than made a prerequisite, so that make never runs a base stage from here.
