@@ -269,7 +269,7 @@ Base
    * - east, lower half
      - C stream
      - M4
-     - y 83.86 to 90.12 um
+     - pin centres y 83.87 to 90.11 um
    * - south, west half
      - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
      - M5
@@ -301,7 +301,7 @@ ECO revision
    * - south, east half
      - C stream
      - M5
-     - x 232.04 to 238.62 um
+     - pin centres x 232.04 to 238.62 um
 
 The east edge has no pins in the ECO revision. Its C pins stand near the south-east corner,
 below the output stage, and skip the tracks under the M5 supply straps, so their spacing is

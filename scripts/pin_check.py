@@ -213,12 +213,13 @@ def main():
                      f"the edge, where the order c_valid, c_ready, c_data[0] to c_data[63] puts {wanted[place]}")
             numbers = re.findall(r"[\d.]+", span)
             if len(numbers) == 2:
-                low = min(box[axis] for name in centres for _, box in pins[name]["shapes"]) / NM
-                high = max(box[axis + 2] for name in centres for _, box in pins[name]["shapes"]) / NM
+                # the pin map gives the first and last pin centres
+                low = min(centres.values()) / NM
+                high = max(centres.values()) / NM
                 if abs(low - float(numbers[0])) > 0.01 or abs(high - float(numbers[1])) > 0.01:
-                    fail(f"C stream pins span {low:.3f} to {high:.3f} um, the pin map {numbers[0]} to {numbers[1]} um")
+                    fail(f"C stream pin centres span {low:.3f} to {high:.3f} um, the pin map {numbers[0]} to {numbers[1]} um")
                 else:
-                    print(f"pin_check: C stream span {low:.3f} to {high:.3f} um as in the pin map")
+                    print(f"pin_check: C stream pin centres span {low:.3f} to {high:.3f} um as in the pin map")
             else:
                 print(f"pin_check: C stream span not stated in the pin map ('{span}'), not checked")
     for name in signals:
