@@ -154,7 +154,8 @@ worst port register offset     32.0 ps     33.7 ps     34.2 ps     release-1.0
 =============================  ==========  ==========  ==========  ==================
 
 The ECO revision keeps the clock tree as built (its sign-off holds every register's arrival to
-the base's), so these figures hold for both revisions. The SRAMs' clock pins are on the register
+the base's; the largest change was 2.54 ps, ECO limits of run release-1.0b), so these figures hold
+for both revisions. The SRAMs' clock pins are on the register
 tree, so no SRAM arc changes them, but paths into and out of the SRAMs are estimates.
 
 Scan

@@ -219,6 +219,19 @@ file.
      - 0 markers, DRC and LVS clean
      - 63,991 placed (70,789 with taps), 4,590 hold buffers
      - 9,985.8 um2 cells, 60.3%
+   * - release-1.0b
+     - df5831e, make signoff from a clean checkout over full3-l7's build folder, the ECO built
+       again with 35% slew margin (14 threads, alone)
+     - base SIGNOFF PASS; ECO SIGNOFF PASS; own checks and ECO limits pass (9 added, 91 moved,
+       64 resized; worst clock arrival change 2.54 ps)
+     - 7
+     - +12.8 base, +14.8 ECO (SS, sign-off)
+     - 0
+     - +3.1 base, +3.6 ECO (FF)
+     - 0 (full3-l7)
+     - 0 markers, DRC and LVS clean, both revisions
+     - 63,991 base, 64,000 ECO placed
+     - 9,985.8 / 9,987.6 um2 cells, 60.3%
 
 Records: ``synth_lanes.rst``, ``place.rst``, ``cts_route.rst``, ``cts_route2.rst``,
 ``cts_route3.rst``, ``route4.rst``, ``signoff1.rst``, ``full2.rst``, ``full3.rst``,

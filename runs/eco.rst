@@ -1,8 +1,9 @@
 South-edge ECO: run eco2-l7
 ==============================
 
-The ECO's run on the base's final database, its sign-off, limits and interface slack are in
-the record of run release-1.0 (``release.rst``). This record is of the earlier trial.
+The ECO's builds on the base's final database, their sign-off, limits, interface slack and
+routed layout picture are in the record of run release-1.0b (``release.rst``). This record is of
+the earlier trial.
 
 The ECO revision ``spgemm_eco`` moves the C stream pins (``c_valid``, ``c_ready``,
 ``c_data[63:0]``) from the lower half of the east edge to the east half of the south edge and

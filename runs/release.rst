@@ -1,5 +1,148 @@
-Release 1.0: run release-1.0
-============================
+Release 1.0: run release-1.0b
+=============================
+
+One ``make signoff`` from a clean clone at commit df5831e, with ``build/`` linked to the build
+folder of run full3-l7, from 12:15 to 12:58 UTC. Every base stage's digest matched its scripts,
+so make rebuilt nothing of the base: its final database is the one of run release-1.0 (below). The
+ECO revision's script, constraints and start were those of its second build (below), so ``make
+eco`` beside the base's sign-off rebuilt nothing either. Then the base's own checks ran, then the
+ECO's sign-off, own checks and ECO limits. ``make signoff`` exited with status 0.
+
+Base, ``spgemm``
+----------------
+
+::
+
+    SIGNOFF PASS spgemm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The database and its figures are those of run release-1.0: setup +12.8 ps at SS, hold +3.1 ps
+at FF (func and shift), no slew or capacitance pin over its limit, routing, DRC and LVS clean,
+IR drop 1.99% (tables below). The own checks in the run (scan shift, four-state reset, Vt mix,
+clock report, floorplan) all pass with the figures given there.
+
+ECO revision, ``spgemm_eco``: second build
+------------------------------------------
+
+The first build (run release-1.0) left 4 slew pins at SS on the stretched C output nets. Those
+nets run 86 um from the INVx1 after each C output register to its port buffer on the south edge.
+On that build's database the placement estimate read ``output9196/A`` at 247 ps and the
+extraction at 354 ps. Of the 65 C output nets, 35 were left unbuffered at 84 to 88 um; the 24
+longest of them extracted from 9.0 to 20.9 fF at nearly equal length, and the C output nets over
+30 um came to 0.15 fF/um on average against 0.17 estimated. So the capacitance of single nets,
+not their length or the average, went up to 1.4 times the estimate, which the 20% slew margin did
+not cover. The second build keeps 35% of the slew limit in the ECO's ``repair_design`` (commit
+7396053).
+
+``make eco ECO_THREADS=14`` ran alone, from 10:29 to 11:56 UTC, on the base's final database.
+``repair_design`` then found 67 slew violations, resized 64 cells (the inverters on the
+stretched nets) and added 8 buffers on 3 nets; setup repair added 1 buffer. With the C port
+buffers moved and the resized cells legalized, 91 cells moved and 206 nets were rewired. The
+incremental detailed route stopped at once on the same pin as before::
+
+    [ERROR DRT-1231] Pin lanes\[4\].u_lane.head_line\[16\]$_DFF_P_/SE does not have access point
+
+and the stage routed every signal wire but the clock's again on the kept global route, as
+written: 1 hour 14 minutes at 14 threads. The router's own report still listed 52 markers after
+iteration 15 (40 shorts, in the east column where the C nets run south). The first short that it
+names (``net2225`` on M3 at x 201.969, y 23.93 um) has no ``net2225`` wire at that place in the
+written DEF, and sign-off's routing check counts 0 markers and 0 shorts on the database, with DRC
+and LVS clean. That mismatch was not explained further.
+
+The ECO's own read of its extracted parasitics at SS (``report_check_types -max_slew
+-max_capacitance -violators`` in OpenROAD, before the sign-off) found no pin over either limit;
+the four former pins read 90.3 to 122.9 ps.
+
+::
+
+    SIGNOFF PASS spgemm_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+=====================================  ==========  ==========  ==========
+figure                                 SS          TT          FF
+=====================================  ==========  ==========  ==========
+setup WNS, func                        +14.8 ps    +166.5 ps   +241.7 ps
+hold WNS, func                         +17.2 ps    +10.3 ps    +3.6 ps
+setup WNS, shift                       +522.0 ps   +703.8 ps   +808.1 ps
+hold WNS, shift                        +11.6 ps    +10.3 ps    +3.6 ps
+worst port register from the mean      32.1 ps     33.9 ps     34.4 ps
+mean clk arrival at port registers     610.2 ps    463.6 ps    379.2 ps
+=====================================  ==========  ==========  ==========
+
+======================================  ====================================================
+figure                                  value
+======================================  ====================================================
+frozen                                  11 of 11: ports, logic, clock tree, pins, pin
+                                        order, outline, V7, M8, V8, M9 unchanged
+slew and capacitance                    0 pins over in any mode or corner; worst slew
+                                        277.6 ps at SS
+routing                                 0 router markers, 0 opens of 65,969 signal nets
+DRC, LVS                                0 violations; 0 shorts, 0 opens
+static IR drop                          1.99% (13.9 mV) VDD, 1.68% (11.7 mV) VSS
+power at TT (bench workload)            114.0 mW (estimate, SRAMs typical only)
+clock skew, clock slew at TT            168.2 ps, 55.4 ps
+placed cells, cell area, utilization    64,000, 9,987.6 um2, 60.3%
+wire, vias                              787.0 mm, 717,225
+======================================  ====================================================
+
+Own checks of the ECO in the run (``make eco-checks``): scan shift (16 chains of 825 or 826
+flops, 906 shift cycles), four-state reset, Vt mix (7.5% SLVT; flops, clock gates, clock buffers
+and inverters all LVT), clock report (clk at SS: insertion 528.0 to 696.2 ps, mean 610.2 ps, skew
+168.2 ps), floorplan (pins on their edges in the ECO pin map; utilization 60.3% reported, not
+judged) and the ECO limits, all pass::
+
+    clock tree cells in the base: 4713, changed: 0
+    cells, taps, fill and decaps left out: 63991 in the base, added 9, moved 91 (0.16%, limit 2%), resized 64, removed 0
+    flop clock arrival, SS func: 13222 flops, worst change +2.05 ps (lanes[3].u_lane.req_line[2]$_DFF_P_), limit 5 ps, new flops 0
+    flop clock arrival, SS shift: 13222 flops, worst change +2.54 ps (u_regs.products[14]$_SDFFE_PN0P_), limit 5 ps, new flops 0
+    flop clock arrival, FF func: 13222 flops, worst change +1.30 ps (lanes[3].u_lane.req_line[2]$_DFF_P_), limit 5 ps, new flops 0
+    flop clock arrival, FF shift: 13222 flops, worst change +1.56 ps (u_regs.products[14]$_SDFFE_PN0P_), limit 5 ps, new flops 0
+    eco_limits: PASS
+
+Resized cells are not counted in the 2%; with them, 164 cells (0.26%) changed.
+
+Interface slack under the ECO's budgets, extracted, before (the base's final database) and after
+(the ECO's), in ps (``make eco-interface``, in the run):
+
+===========================  ==========  ==========  ==========  ==========
+path                         before SS   after SS    before FF   after FF
+===========================  ==========  ==========  ==========  ==========
+C outputs, setup             +362.4      +275.1      +501.1      +448.7
+C outputs, hold              +75.5       +117.0      +25.6       +49.0
+``c_ready``, setup           +33.8       +11.9       +250.8      +227.3
+``c_ready``, hold            +43.2       +70.4       +44.1       +65.4
+R inputs, setup              +87.2       +92.5       +268.1      +267.4
+R inputs, hold               +67.1       +67.4       +21.5       +20.4
+===========================  ==========  ==========  ==========  ==========
+
+``c_ready`` keeps 11.9 ps at SS after the move; the R inputs meet the 125 ps tighter budget.
+
+.. image:: eco_release_final.png
+   :width: 480
+
+The ECO's routed layout (final database, fill included): the C pins at the east end of the
+south edge.
+
+Views
+~~~~~
+
+``make eco-views`` and ``make eco-model-check`` ran on this database beside the run, and ``make
+eco-pin-check`` after a fix to the check at 978872d (``views.rst``): every model within 1.41 ps
+of flat timing at SS and 0.77 ps at FF.
+
+Left open
+---------
+
+* The ECO's build is not incremental in its route: DRT-1231 on an untouched pin sent both builds
+  to the full reroute of every non-clock signal wire. Its cause was not found.
+* The router's final report of the ECO lists 52 markers that sign-off does not see (above).
+* The ECO was built at 14 threads, alone; ``make signoff`` from an empty build folder builds it at
+  6 threads beside the base's sign-off, which was not run for this database.
+* Repeated code: the clock Vt swap stands in ``flow/cts.tcl``, ``flow/routed_repair.tcl`` and
+  ``flow/finish.tcl``, and the repair and reroute steps in ``flow/route_repair.tcl``,
+  ``flow/routed_repair.tcl`` and ``flow/eco.tcl``. Merging them changes stage scripts and so
+  reruns the flow from the tree; it waits for the next full pass.
+
+Earlier run release-1.0
+-----------------------
 
 One ``make signoff`` from a clean clone at commit 839e164, with ``build/`` linked to the build
 folder of run full3-l7 (``runs/full3.rst``). Every stage's digest matched its scripts, so make
@@ -9,7 +152,7 @@ base's sign-off run (``make eco``, 6 threads, against ``signoff run -j 8``), the
 checks ran, then the ECO's sign-off, own checks and ECO limits.
 
 Base, ``spgemm``
-----------------
+~~~~~~~~~~~~~~~~
 
 ::
 
@@ -71,7 +214,7 @@ clocks stand 11.6 to 51.9 ps before their registers' mean, except data banks 1, 
 which the tree clocks 30.8 to 78.4 ps after it.
 
 ECO revision, ``spgemm_eco``
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make eco`` ran beside the base's sign-off at 6 threads. The pin move and the repair (with the
 clock tree and every cell outside the moved and tightened paths held) added 62 buffers and moved
@@ -142,7 +285,7 @@ no new cell. The ECO's views (``make eco-views``) were not built: the ECO's fina
 too late in the session.
 
 Left open
----------
+~~~~~~~~~
 
 * ``spgemm_eco``: 4 slew pins at SS (above).
 * The ECO's route: incremental routing lost an untouched pin's access point (DRT-1231) here as in

@@ -268,3 +268,33 @@ APB (10)        +0.46           +0.37           +0.39           -0.32
 ``model_check: PASS every slack within 5.0 ps`` at SS and at FF. The pin check found 604 LEF
 pins (602 signal) against 626 GDS pin shapes and 604 labels, the C stream from y 83.856 to
 90.120 um as in the pin map: ``pin_check: PASS``.
+
+Release 1.0, ECO revision
+-------------------------
+
+``make eco-views`` and ``make eco-model-check`` ran at commit df5831e on the ECO's final database
+of the second ECO build (``runs/release.rst``, ECO revision), beside the release run; ``make
+eco-pin-check`` ran there too and failed, then passed at commit 978872d (below). Each corner's
+model was written in sessions of its own. Largest difference, model slack less flat slack, in ps
+(the number of port checks in brackets):
+
+==============  ==============  ==============  ==============  ==============
+interface       setup, SS       hold, SS        setup, FF       hold, FF
+==============  ==============  ==============  ==============  ==============
+A stream (4)    +1.41           +1.22           +0.77           +0.55
+AXI AR (5)      +1.24           +1.03           +0.64           +0.38
+AXI R (7)       +1.33           +0.40           +0.68           -0.25
+C stream (4)    +1.29           +1.19           +0.60           +0.51
+APB (10)        +0.47           +0.31           +0.27           -0.21
+==============  ==============  ==============  ==============  ==============
+
+``model_check: PASS every slack within 5.0 ps`` at SS and at FF.
+
+The first ``make eco-pin-check`` failed: ``C stream pins span 232.032 to 238.632 um, the pin map
+232.04 to 238.62 um``. The ECO's pin map gave the first and last pin centres, and the check read
+the pins' shape edges, 12 nm further out; the base's map gave shape edges. The check now reads
+centres and both maps give centres. At 978872d ``make pin-check`` and ``make eco-pin-check``
+pass: the ECO's LEF has 604 pins (602 signal) against 626 GDS pin shapes and 604 labels, C stream
+pin centres from x 232.044 to 238.620 um, every other pin in the base's place; the base's C
+stream pin centres run from y 83.868 to 90.108 um. With the ECO's map changed to end at 238.50
+um the check failed, as it must.
