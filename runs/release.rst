@@ -132,7 +132,11 @@ Left open
 ---------
 
 * The ECO's build is not incremental in its route: DRT-1231 on an untouched pin sent both builds
-  to the full reroute of every non-clock signal wire. Its cause was not found.
+  to the full reroute of every non-clock signal wire. Its cause was not found. On the start
+  database that pin's flop (SDFHx1, R0, at x 163.35, y 38.34 um) has one access point on each
+  signal pin, and abuts the clock buffer ``delaybuf_95_clk`` (BUFx12, LVT since the first
+  detailed route), whose clock wires the ECO's routes keep; whether that neighbour takes the
+  access point was not tested.
 * The router's final report of the ECO lists 52 markers that sign-off does not see (above).
 * The ECO was built at 14 threads, alone; ``make signoff`` from an empty build folder builds it at
   6 threads beside the base's sign-off, which was not run for this database.
