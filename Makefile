@@ -39,14 +39,14 @@ SOURCES_synth := $(patsubst $(CURDIR)/%,%,$(RTL_FILES)) flow/synth.tcl
 SOURCES_floorplan := $(SETUP) $(FLOORPLAN_SCRIPTS)
 SOURCES_global_place := $(SDC) $(SETUP) flow/global_place.tcl flow/scan_stitch.tcl
 SOURCES_place := $(SDC) $(SETUP) flow/place.tcl flow/image.tcl
-SOURCES_cts := $(SDC) $(SETUP) flow/cts.tcl flow/clock_repeat.tcl flow/clock_balance.tcl flow/clock_mux_leg.tcl
+SOURCES_cts := $(SDC) $(SETUP) flow/cts.tcl flow/clock_gates.tcl flow/clock_repeat.tcl flow/clock_lvt.tcl flow/clock_mux_leg.tcl
 SOURCES_route := $(SDC) $(SETUP) flow/route.tcl
-SOURCES_route_repair := $(SDC) $(SETUP) flow/route_repair.tcl
-SOURCES_routed_repair := $(SDC) $(SETUP) flow/routed_repair.tcl
+SOURCES_route_repair := $(SDC) $(SETUP) flow/repair.tcl
+SOURCES_routed_repair := $(SDC) $(SETUP) flow/repair.tcl flow/clock_lvt.tcl
 SOURCES_detail_route := $(SETUP) flow/detail_route.tcl flow/image.tcl
 SOURCES_extract := $(SETUP) flow/extract.tcl
 SOURCES_route_check := $(SDC) $(SETUP) flow/route_check.tcl
-SOURCES_finish := $(SETUP) flow/finish.tcl flow/image.tcl
+SOURCES_finish := $(SETUP) flow/finish.tcl flow/clock_lvt.tcl flow/image.tcl
 
 .PHONY: FORCE
 FORCE:
@@ -99,16 +99,16 @@ $(BUILD)/5_1_global_route.odb: $(BUILD)/4_cts.odb $(call digest,route) | $(LOGS)
 
 # repair on global-route parasitics, with incremental global routing of every changed net
 $(BUILD)/5_2_repair.odb: $(BUILD)/5_1_global_route.odb $(call digest,route_repair) | $(LOGS) $(REPORTS)
-	REPAIR_DB=5_1_global_route.odb REPAIR_OUT=5_2_repair.odb $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/gr_repair.log
+	REPAIR_DB=5_1_global_route.odb REPAIR_OUT=5_2_repair.odb $(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOGS)/gr_repair.log
 
 # hold repair in shift mode, where the APB registers are on clk, one corner a session
 $(BUILD)/5_2_shift_ss.odb: $(BUILD)/5_2_repair.odb $(call digest,route_repair) | $(LOGS) $(REPORTS)
 	REPAIR_DB=5_2_repair.odb REPAIR_OUT=5_2_shift_ss.odb REPAIR_MODE=shift REPAIR_CORNER=ss \
-	  $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/gr_shift_ss.log
+	  $(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOGS)/gr_shift_ss.log
 
 $(BUILD)/5_2_shift.odb: $(BUILD)/5_2_shift_ss.odb $(call digest,route_repair) | $(LOGS) $(REPORTS)
 	REPAIR_DB=5_2_shift_ss.odb REPAIR_OUT=5_2_shift.odb REPAIR_MODE=shift REPAIR_CORNER=ff \
-	  $(OPENROAD) flow/route_repair.tcl 2>&1 | tee $(LOGS)/gr_shift_ff.log
+	  $(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOGS)/gr_shift_ff.log
 
 # detailed routing and the routed picture
 $(BUILD)/5_route.odb: $(BUILD)/5_2_shift.odb $(call digest,detail_route) | $(LOGS) $(REPORTS)
@@ -125,21 +125,21 @@ $(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(call digest,extract) | $(LOGS)
 
 $(BUILD)/5_3_repair.odb: $(BUILD)/5_route.odb $(BUILD)/5_route.spef $(call digest,routed_repair) | $(LOGS) $(REPORTS)
 	REPAIR_DB=5_route.odb REPAIR_SPEF=5_route.spef REPAIR_OUT=5_3_repair.odb \
-	  $(OPENROAD_ROUTE) flow/routed_repair.tcl 2>&1 | tee $(LOGS)/route_repair.log
+	  $(OPENROAD_ROUTE) flow/repair.tcl 2>&1 | tee $(LOGS)/route_repair.log
 
 $(BUILD)/5_3_repair.spef: $(BUILD)/5_3_repair.odb $(call digest,extract) | $(LOGS)
 	EXTRACT_DB=5_3_repair.odb EXTRACT_SPEF=5_3_repair.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_repair.log
 
 $(BUILD)/5_4_shift_ss.odb: $(BUILD)/5_3_repair.odb $(BUILD)/5_3_repair.spef $(call digest,routed_repair) | $(LOGS) $(REPORTS)
 	REPAIR_DB=5_3_repair.odb REPAIR_SPEF=5_3_repair.spef REPAIR_OUT=5_4_shift_ss.odb REPAIR_MODE=shift REPAIR_CORNER=ss \
-	  $(OPENROAD_ROUTE) flow/routed_repair.tcl 2>&1 | tee $(LOGS)/route_shift_ss.log
+	  $(OPENROAD_ROUTE) flow/repair.tcl 2>&1 | tee $(LOGS)/route_shift_ss.log
 
 $(BUILD)/5_4_shift_ss.spef: $(BUILD)/5_4_shift_ss.odb $(call digest,extract) | $(LOGS)
 	EXTRACT_DB=5_4_shift_ss.odb EXTRACT_SPEF=5_4_shift_ss.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_shift_ss.log
 
 $(BUILD)/5_4_shift.odb: $(BUILD)/5_4_shift_ss.odb $(BUILD)/5_4_shift_ss.spef $(call digest,routed_repair) | $(LOGS) $(REPORTS)
 	REPAIR_DB=5_4_shift_ss.odb REPAIR_SPEF=5_4_shift_ss.spef REPAIR_OUT=5_4_shift.odb REPAIR_MODE=shift REPAIR_CORNER=ff \
-	  $(OPENROAD_ROUTE) flow/routed_repair.tcl 2>&1 | tee $(LOGS)/route_shift_ff.log
+	  $(OPENROAD_ROUTE) flow/repair.tcl 2>&1 | tee $(LOGS)/route_shift_ff.log
 
 $(BUILD)/5_4_shift.spef: $(BUILD)/5_4_shift.odb $(call digest,extract) | $(LOGS)
 	EXTRACT_DB=5_4_shift.odb EXTRACT_SPEF=5_4_shift.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_shift.log

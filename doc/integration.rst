@@ -81,20 +81,28 @@ Port budgets
 
 The budgets are delays outside the block, with a minimum of 0 for hold. They count from the mean
 clock arrival at the block's port registers, so the top level must time its side of each path
-against that arrival. Each interface's budget also holds for its handshake signal that runs the
-other way.
+against that arrival. The table gives each budget that is signed off, by port and direction.
+The ECO tightens only the C stream's outputs and the AXI R inputs, so its handshakes
+(``c_ready`` in, ``m_axi_rready`` out) keep the base's budgets.
 
-=====================  ===================  ==================
-ports                  base                 ECO
-=====================  ===================  ==================
-``a_*``                500 ps               500 ps
-``m_axi_ar*``          625 ps               625 ps
-``m_axi_r*``           560 ps               685 ps
-``c_*``                500 ps               625 ps
-``apb_p*``             5 ns                 5 ns
-``scan_*`` in func     500 ps               500 ps
-every port in shift    5 ns                 5 ns
-=====================  ===================  ==================
+===========================================  =========  ==========  ==========
+ports                                        direction  base        ECO
+===========================================  =========  ==========  ==========
+``a_*``                                      in, out    500 ps      500 ps
+``m_axi_ar*``                                in, out    625 ps      625 ps
+``m_axi_rvalid``, ``m_axi_rdata``, others    in         560 ps      685 ps
+``m_axi_rready``                             out        560 ps      560 ps
+``c_valid``, ``c_data``                      out        500 ps      625 ps
+``c_ready``                                  in         500 ps      500 ps
+``apb_p*``                                   in, out    5 ns        5 ns
+``scan_*`` in func                           in, out    500 ps      500 ps
+every port in shift                          in, out    5 ns        5 ns
+===========================================  =========  ==========  ==========
+
+A top that plans ``c_ready`` or ``m_axi_rready`` to the ECO's wider figure of its interface
+(625 or 685 ps) takes 125 ps more than is signed off. At release 1.0, ``c_ready`` had +11.9 ps of
+setup slack at SS on the ECO at 500 ps, which is -113.1 ps at 625 ps. The ECO's interface
+report gives both handshakes' slack at the signed-off and at the wider figure.
 
 The ports are characterized with a BUFx4_ASAP7_75t_R driver and a 4 fF load. The R capture
 flops are the first cells behind their pins, and ``m_axi_rready``, ``c_valid`` and ``c_data``

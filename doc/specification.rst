@@ -754,9 +754,9 @@ Budgets
    * - AXI AR (``m_axi_ar*``)
      - 625 ps
    * - AXI R (``m_axi_r*``)
-     - 560 ps (ECO 685 ps)
+     - 560 ps (ECO 685 ps on the inputs, ``m_axi_rready`` stays at 560 ps)
    * - C stream (``c_*``)
-     - 500 ps (ECO 625 ps)
+     - 500 ps (ECO 625 ps on the outputs, ``c_ready`` stays at 500 ps)
    * - APB (``apb_p*``)
      - 5 ns
    * - scan ports in ``func``
@@ -782,7 +782,8 @@ The next top-level floorplan places the result writer below the block. The ECO r
 ``spgemm_eco`` is a script on the routed base database and makes these changes:
 
 * The C stream pins move to the east half of the south edge, in the same order.
-* The ``c_*`` budget tightens to 625 ps and the AXI R input budget to 685 ps.
+* The budget of the C stream's outputs (``c_valid``, ``c_data``) tightens to 625 ps and that
+  of the AXI R inputs to 685 ps. ``c_ready`` and ``m_axi_rready`` keep 500 and 560 ps.
 
 The clock tree is frozen: no clock cell is added, removed, resized or moved, and every flop's
 clock arrival stays within 5 ps of the base. The SRAMs and the outline stay in place, and at

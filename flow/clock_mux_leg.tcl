@@ -5,7 +5,7 @@
 # the registers' mean arrival. Their shift arrival is taken as the leg net's arrival, plus the
 # AND gate (mux_leg_gate_ps), plus their functional arrival from apb_clk, which passes the same
 # OR gate and tree.
-# clock_driver: from clock_balance.tcl, sourced first
+# driver: from cts.tcl
 set mux_leg_gate_ps 40.0
 
 proc is_buffer {inst} {
@@ -20,7 +20,7 @@ proc is_tree_buffer {inst} {
 # the mux cone: register_clock's driver and the logic gates ahead of it
 proc mux_leg_pin {} {
   set block [ord::get_db_block]
-  set mux [clock_driver [$block findNet register_clock]]
+  set mux [driver [$block findNet register_clock]]
   if {$mux eq ""} {
     error "clock mux: register_clock has no driver"
   }
@@ -34,7 +34,7 @@ proc mux_leg_pin {} {
         if {![$iterm isInputSignal] || $net eq "NULL"} {
           continue
         }
-        set source [clock_driver $net]
+        set source [driver $net]
         if {[is_tree_buffer $source]} {
           lappend legs $iterm
         } elseif {$source ne "" && ![string match BUF* [[$source getMaster] getName]] &&
@@ -85,7 +85,7 @@ proc mend_clock_mux_leg {} {
   # the delay chain: buffers that drive only the next one, up to the first shared net
   set net [$leg getNet]
   set chain {}
-  while {[string match delaybuf_* [[set source [clock_driver $net]] getName]] &&
+  while {[string match delaybuf_* [[set source [driver $net]] getName]] &&
          [llength [$net getITerms]] == 2} {
     lappend chain $source $net
     set net [[$source findITerm A] getNet]
@@ -104,7 +104,7 @@ proc mend_clock_mux_leg {} {
   set candidates {}
   while {1} {
     lappend candidates $net
-    set source [clock_driver $net]
+    set source [driver $net]
     if {![is_buffer $source]} {
       break
     }

@@ -24,93 +24,64 @@ foreach inst [$block getInsts] {
   }
 }
 
-# one tree from clk in lvt buffers
+source $::env(FLOW_DIR)/clock_gates.tcl
+
+# The trunk from clk in LVT buffers, down to the leaf cells' clock pins. The builder's dummy
+# loads balanced its leaf buffers' loads, and in release 1.0 they were 1,360 of its 4,437 cells.
 set clock_buffer BUFx12_ASAP7_75t_L
+set_cts_config -skip_nets $leaf_nets
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list BUFx8_ASAP7_75t_L $clock_buffer] \
-  -sink_clustering_enable -apply_ndr none
+  -sink_clustering_enable -dont_use_dummy_load -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# The builder hangs a cluster of one sink on the trunk net above the leaf buffers, so such a
+# leaf cell would be clocked one level early (40 ps at SS, run tree-e8). It gets a buffer of its own.
+set lifted 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set input [$inst findITerm CLK]
+  } elseif {[string match clock_leaf_* [$inst getName]]} {
+    set input [$inst findITerm A]
+  } else {
+    continue
+  }
+  set net [$input getNet]
+  set source ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source [$iterm getInst]
+    }
+  }
+  if {$source eq "" || ![regexp {^clkbuf_[0-9]} [$source getName]]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "clock_level_$lifted"]
+  set output [odb::dbNet_create $block "clock_level_net_$lifted"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $input disconnect
+  $input connect $output
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr lifted
+}
+puts "cts: $lifted leaf cells on trunk nets given a buffer of their own"
 
 # repeaters on the root wire from the clock port and on the tree's long nets
 estimate_parasitics -placement
 repair_clock_nets
 source $::env(FLOW_DIR)/clock_repeat.tcl
-repeat_long_clock_nets 20 $clock_buffer
+# A net is halved only where its wire takes longer than a repeater itself, about 35 ps for
+# BUFx12 at SS. On M5 (19.3 ohm and 0.17 fF a micron) that is 0.5 r c L^2 at L near 140 um.
+repeat_long_clock_nets 35 $clock_buffer
 
-# The tree is LVT throughout: the builder's dummy loads are inverters of any Vt, and the root
-# wire's repeaters came out SLVT (run full2-l7). Buffers and inverters reached from the clock
-# ports through buffers, inverters and clock gates take their LVT twin.
-proc lvt_tree {ports} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach port $ports {
-    lappend nets [[$block findBTerm $port] getNet]
-  }
-  set seen {}
-  set swapped 0
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set name [[$inst getMaster] getName]
-        if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]] ||
-            ![regexp {^(BUF|INV|ICG)} $name]} {
-          continue
-        }
-        dict set seen [$inst getName] 1
-        if {[regexp {^((BUF|INV).*_ASAP7_75t_)(R|SL)$} $name -> base]} {
-          set lvt [[ord::get_db] findMaster ${base}L]
-          if {$lvt eq "NULL"} {
-            error "no LVT twin of $name for [$inst getName]"
-          }
-          $inst swapMaster $lvt
-          incr swapped
-        }
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  puts "cts: $swapped tree buffers and inverters swapped to LVT"
-}
-lvt_tree {clk apb_clk}
+# the tree in LVT: the root wire's repeaters came out SLVT (run full2-l7)
+source $::env(FLOW_DIR)/clock_lvt.tcl
+puts "cts: [lvt_clock_network] tree buffers and inverters swapped to LVT"
+balance_leaf_cells 4 8.0
 
-# tree buffers reached from a net through buffers only, so never behind a clock gate
-proc tree_buffers {net_name} {
-  set block [ord::get_db_block]
-  set found {}
-  set nets [list [$block findNet $net_name]]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-          continue
-        }
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend found $inst
-          lappend next $output
-        }
-      }
-    }
-    set nets $next
-  }
-  return $found
-}
-
-# A leaf buffer drives registers directly, and the buffer above it drives the leaves. Each
-# SRAM clock pin gets a buffer of its own on the input net of such a buffer, two levels above
-# the registers, so that it is clocked one buffer earlier (about 40 ps) and the SRAM's 50 ps
-# input hold is met by the tree rather than by hold buffers. The pin's 25 fF stays off the
-# nets that drive the registers. The net chosen is the one with a pin nearest the SRAM's,
-# counting 10 um more for each SRAM buffer that it drives already. A larger charge sent the
-# data banks to nets up to 200 um away, and the long input wire clocked them late.
 proc driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -120,48 +91,62 @@ proc driver {net} {
   return ""
 }
 
-set hung 0
-set taps {}
-set master [[ord::get_db] findMaster $clock_buffer]
-foreach {iterm net_name} $sram_clocks {
-  set macro [$iterm getInst]
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 0
-  foreach buffer [tree_buffers $net_name] {
-    set leaf 0
-    foreach load [[[$buffer findITerm Y] getNet] getITerms] {
-      if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
-        set leaf 1
-        break
-      }
-    }
-    set upper [driver [[$buffer findITerm A] getNet]]
-    if {!$leaf || $upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} {
-      continue
-    }
-    set net [[$upper findITerm A] getNet]
-    set penalty 0
-    if {[dict exists $taps [$net getName]]} {
-      set penalty [expr {[dict get $taps [$net getName]] * [ord::microns_to_dbu 10.0]}]
-    }
+# trunk nets that drive leaf cells, and the nets one buffer above them
+set lower_nets {}
+set upper_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set load [$inst findITerm CLK]
+  } elseif {[string match clock_leaf_* [$inst getName]]} {
+    set load [$inst findITerm A]
+  } else {
+    continue
+  }
+  set net [$load getNet]
+  set source [driver $net]
+  if {$source eq "" || ![string match BUF* [[$source getMaster] getName]]} {
+    continue
+  }
+  dict set lower_nets [$net getName] $net
+  set upper [[$source findITerm A] getNet]
+  set upper_source [driver $upper]
+  if {$upper_source ne "" && [string match BUF* [[$upper_source getMaster] getName]]} {
+    dict set upper_nets [$upper getName] $upper
+  }
+}
+
+# the nearest load pins of the nets, as {net pin distance}
+proc nearest_nets {nets x y count} {
+  set ranked {}
+  dict for {name net} $nets {
+    set best ""
+    set best_distance 0
     foreach pin [$net getITerms] {
-      if {[string match sram_clock_* [[$pin getInst] getName]]} {
+      if {![$pin isInputSignal] || [string match sram_clock_* [[$pin getInst] getName]]} {
         continue
       }
-      lassign [[$pin getInst] getLocation] pin_x pin_y
-      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y) + $penalty}]
+      lassign [$pin getAvgXY] found pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
       if {$best eq "" || $distance < $best_distance} {
-        set best $net
+        set best $pin
         set best_distance $distance
       }
     }
+    if {$best ne ""} {
+      lappend ranked [list $net $best $best_distance]
+    }
   }
-  if {$best eq ""} {
-    error "no tree buffer two levels above the registers under $net_name for [$macro getName]"
-  }
+  return [lrange [lsort -integer -index 2 $ranked] 0 $count-1]
+}
 
-  # the buffer stands just outside the macro's pin edge; detailed placement legalizes it
+# Each SRAM clock pin gets a buffer of its own, which stands just outside the macro's pin edge
+# and is first hung on the nearest net that drives leaf cells. The pin's 25 fF stays off the
+# nets that drive the registers.
+set master [[ord::get_db] findMaster $clock_buffer]
+set hung 0
+foreach {iterm net_name} $sram_clocks {
+  set macro [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
   set box [$macro getBBox]
   set offset [ord::microns_to_dbu 3.0]
   if {$x - [$box xMin] < [$box xMax] - $x} {
@@ -175,12 +160,9 @@ foreach {iterm net_name} $sram_clocks {
   $buffer setPlacementStatus PLACED
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
-  [$buffer findITerm A] connect $best
+  [$buffer findITerm A] connect [lindex [nearest_nets $lower_nets $x $y 1] 0 0]
   [$buffer findITerm Y] connect $output
   $iterm connect $output
-  dict incr taps [$best getName]
-  puts [format "cts: %s/%s from %s, cost %.1f um" [$macro getName] \
-    [[$iterm getMTerm] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
   incr hung
 }
 puts "cts: $hung SRAM clock pins on buffers of their own"
@@ -204,7 +186,74 @@ read_tree_constraints
 report_clock_skew -setup
 report_clock_latency
 
-source $::env(FLOW_DIR)/clock_balance.tcl
+# SRAM clock offsets. Each SRAM buffer may move to one of the nearest nets of the two lowest
+# trunk levels, whichever comes nearest 40 ps before the registers next to the SRAM (those in
+# its inputs' fan-in and its outputs' fan-out). The SRAM's arrival on a net is taken as the
+# net's arrival at its nearest pin plus the buffer's and wire's delay measured on the first
+# net. One level is about 50 ps at SS, so neither level alone puts every SRAM about 40 ps early.
+set sram_lead 40.0
+set sram_tries 3
+proc neighbour_mean {macro} {
+  set cell [get_cells [string map {\\ ""} [$macro getName]]]
+  set times {}
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  foreach pin [concat [get_fanin -to $inputs -startpoints_only -flat] \
+                 [get_fanout -from $outputs -endpoints_only -flat]] {
+    set other [$pin instance]
+    if {[regexp {^(SDFH|DFF)} [get_property $other ref_name]]} {
+      lappend times [get_property [get_pins [get_full_name $other]/CLK] arrival_max_rise]
+    }
+  }
+  if {![llength $times]} {
+    error "no register next to [$macro getName]"
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+proc iterm_arrival {iterm} {
+  set name [string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+# With earlier_only, a buffer only moves to a net that clocks its SRAM earlier, so that the
+# hold repair already done on the SRAM's inputs stands.
+proc place_sram_clocks {earlier_only} {
+  global sram_clocks lower_nets upper_nets sram_lead sram_tries
+  set moves {}
+  foreach {iterm net_name} $sram_clocks {
+    set macro [$iterm getInst]
+    set input [[driver [$iterm getNet]] findITerm A]
+    lassign [$iterm getAvgXY] found x y
+    set now [iterm_arrival $iterm]
+    set own_delay [expr {$now - [iterm_arrival $input]}]
+    set target [expr {[neighbour_mean $macro] - $sram_lead}]
+    set best [$input getNet]
+    set best_error [expr {abs($now - $target)}]
+    foreach candidate [concat [nearest_nets $lower_nets $x $y $sram_tries] \
+                         [nearest_nets $upper_nets $x $y $sram_tries]] {
+      set predicted [expr {[iterm_arrival [lindex $candidate 1]] + $own_delay}]
+      set error [expr {abs($predicted - $target)}]
+      if {$error < $best_error && (!$earlier_only || $predicted < $now)} {
+        set best [lindex $candidate 0]
+        set best_error $error
+      }
+    }
+    lappend moves $input $best
+  }
+  foreach {input net} $moves {
+    $input disconnect
+    $input connect $net
+  }
+  estimate_parasitics -placement
+  foreach {iterm net_name} $sram_clocks {
+    set macro [$iterm getInst]
+    puts [format "cts: %s/%s on %s, %+.1f ps against its registers" [$macro getName] \
+      [[$iterm getMTerm] getName] [[[[driver [$iterm getNet]] findITerm A] getNet] getName] \
+      [expr {[iterm_arrival $iterm] - [neighbour_mean $macro]}]]
+  }
+}
+place_sram_clocks 0
+
 source $::env(FLOW_DIR)/clock_mux_leg.tcl
 mend_clock_mux_leg
 
@@ -266,7 +315,7 @@ puts [format "cts: %d registers on clk, mean arrival %.1f ps" [llength $clk_arri
 set late_before 0
 set late_after 0
 set stale_drivers {}
-set listing [open $build/scan_chains.txt w]
+set listing [open $build/scan_chains_tree.txt w]
 dict for {chain names} $chains {
   set leaves {}
   foreach name $names {
@@ -424,6 +473,7 @@ foreach inst $blocked_cells {
 }
 check_placement -verbose
 estimate_parasitics -placement
+place_sram_clocks 1
 
 write_db $build/4_cts.odb
 

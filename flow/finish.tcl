@@ -3,37 +3,9 @@ read_db $build/5_4_shift.odb
 design_settings
 set block [ord::get_db_block]
 
-# The clock network is LVT. The routed repair swaps the buffers and inverters; the tree's dummy
-# loads of the CKINVDC kind (45 in run full3-l7) are left, and take their LVT twin here, before
-# fill matches its implants to them. The twins differ only in their implant layers, so the
-# wiring stands.
-set nets [list [[$block findBTerm clk] getNet] [[$block findBTerm apb_clk] getNet]]
-set seen {}
-set swapped 0
-while {[llength $nets]} {
-  set next {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set name [[$inst getMaster] getName]
-      if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]] ||
-          [[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|DLL|DHL|ASYNC)} $name]} {
-        continue
-      }
-      dict set seen [$inst getName] 1
-      if {[regexp {^((BUF|INV|CKINV|HB).*_ASAP7_75t_)(R|SL)$} $name -> base]} {
-        $inst swapMaster [[ord::get_db] findMaster ${base}L]
-        incr swapped
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
-        }
-      }
-    }
-  }
-  set nets $next
-}
+# clock cells left in another Vt, before fill matches its implants to them
+source $::env(FLOW_DIR)/clock_lvt.tcl
+set swapped [lvt_clock_network]
 
 # Filler in every gap of every row, in each threshold flavour, because the placer matches a
 # filler's implant to its neighbours. Decaps stay out, because they can break spacing to routed

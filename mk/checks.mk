@@ -3,7 +3,7 @@ CHECKS_PYTHON ?= python3
 CHECKS_OPENROAD ?= openroad -no_init -no_splash -exit
 
 SCAN_NETLIST ?= build/spgemm/final.v
-SCAN_CHAINS ?= build/spgemm/scan_chains.txt
+SCAN_CHAINS ?= build/spgemm/scan_chains_tree.txt
 XCHECK_NETLIST ?= build/spgemm/synth.v
 VT_DESIGN ?= build/spgemm/final.odb
 CTS_ODB ?= build/spgemm/4_cts.odb

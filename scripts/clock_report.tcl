@@ -103,6 +103,61 @@ if {![dict size $register_arrival]} {
 puts "clock_report: $::env(ODB), slow corner, parasitics $parasitics"
 puts "  clock buffers and inverters on clock nets: $tree_cells"
 
+# clock cells by kind: every cell whose input is on a clock net, by name and function
+set kinds {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(SDFH|DFF)} $master]} {
+    continue
+  }
+  set on_clock 0
+  set drives 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$iterm isInputSignal] && [$net getSigType] eq "CLOCK"} {
+      set on_clock 1
+    }
+    if {[$iterm isOutputSignal] && [llength [$net getITerms]] > 1} {
+      set drives 1
+    }
+  }
+  if {!$on_clock} {
+    continue
+  }
+  set name [$inst getName]
+  if {[string match ICG* $master]} {
+    set kind "clock gates"
+  } elseif {![regexp {^(BUF|INV|CKINV)} $master]} {
+    set kind "test clock mux"
+  } elseif {!$drives || [string match clkload* $name]} {
+    set kind "dummy loads"
+  } elseif {[string match sram_clock_* $name]} {
+    set kind "SRAM clock buffers"
+  } elseif {[string match clock_balance_* $name]} {
+    set kind "balance buffers"
+  } elseif {[string match delaybuf_* $name]} {
+    set kind "delay buffers"
+  } elseif {[regexp {^(wire[0-9]|max_length|clock_repeat_|split[0-9])} $name]} {
+    set kind "repeaters"
+  } elseif {[regexp {^(clkbuf_leaf_|clock_leaf_|clock_level_)} $name]} {
+    set kind "leaf buffers"
+  } elseif {[regexp {^(clkbuf_|clock_trunk_)} $name]} {
+    set kind "trunk buffers"
+  } elseif {[regexp {^hold[0-9]+$} $name]} {
+    continue
+  } else {
+    set kind "other buffers"
+  }
+  dict incr kinds "$kind, [regsub {_ASAP7_75t_.*} $master {}]"
+}
+puts "  clock cells by kind:"
+foreach key [lsort [dict keys $kinds]] {
+  puts [format "    %-50s %6d" $key [dict get $kinds $key]]
+}
+
 # insertion delay and skew
 set mean_arrival {}
 dict for {clock registers} $register_arrival {
@@ -113,6 +168,114 @@ dict for {clock registers} $register_arrival {
   set high [tcl::mathfunc::max {*}$times]
   puts [format "  %s: %d registers, insertion delay %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
     $clock [llength $times] $low $high $mean [expr {$high - $low}]]
+}
+
+# the clock path of the latest register on clk and of the one nearest the mean, cell by cell
+proc path_stages {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  set net [[$inst findITerm CLK] getNet]
+  set stages {}
+  while {$net ne "NULL"} {
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source $iterm
+      }
+    }
+    if {$source eq ""} {
+      break
+    }
+    set cell [$source getInst]
+    set cell_name [string map {\\ ""} [$cell getName]]
+    set input ""
+    foreach iterm [$cell getITerms] {
+      set input_net [$iterm getNet]
+      if {[$iterm isInputSignal] && $input_net ne "NULL" && [$input_net getSigType] eq "CLOCK"} {
+        set input $iterm
+      }
+    }
+    set out [get_property [get_pins $cell_name/[[$source getMTerm] getName]] arrival_max_rise]
+    if {$input eq ""} {
+      lappend stages [list $cell_name [[$cell getMaster] getName] "" $out]
+      break
+    }
+    set in [get_property [get_pins $cell_name/[[$input getMTerm] getName]] arrival_max_rise]
+    lappend stages [list $cell_name [[$cell getMaster] getName] $in $out]
+    set net [$input getNet]
+  }
+  foreach stage [lreverse $stages] {
+    lassign $stage cell_name master in out
+    if {$in eq ""} {
+      puts [format "      %-40s %-22s        out %6.1f" $cell_name $master $out]
+    } else {
+      puts [format "      %-40s %-22s in %6.1f out %6.1f" $cell_name $master $in $out]
+    }
+  }
+  set pin [get_pins [string map {\\ ""} $name]/CLK]
+  puts [format "      %-40s %-22s in %6.1f" [string map {\\ ""} $name] clock [get_property $pin arrival_max_rise]]
+}
+if {[dict exists $register_arrival clk]} {
+  set registers [dict get $register_arrival clk]
+  set mean [dict get $mean_arrival clk]
+  set latest ""
+  set earliest ""
+  set middle ""
+  dict for {name time} $registers {
+    if {$latest eq "" || $time > [dict get $registers $latest]} {
+      set latest $name
+    }
+    if {$earliest eq "" || $time < [dict get $registers $earliest]} {
+      set earliest $name
+    }
+    if {$middle eq "" || abs($time - $mean) < abs([dict get $registers $middle] - $mean)} {
+      set middle $name
+    }
+  }
+  puts "  clock path of the latest register on clk (late arrivals, ps):"
+  path_stages $latest
+  puts "  clock path of the register nearest the mean on clk:"
+  path_stages $middle
+  puts "  clock path of the earliest register on clk:"
+  path_stages $earliest
+
+  # gated groups: the registers behind the gates of one enable, or behind none
+  set groups {}
+  dict for {name time} $registers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    set group ungated
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+      set source ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set source [$iterm getInst]
+        }
+      }
+      if {$source eq "" || ![regexp {^(BUF|ICG)} [[$source getMaster] getName]]} {
+        break
+      }
+      if {[string match ICG* [[$source getMaster] getName]]} {
+        set group [[[$source findITerm ENA] getNet] getName]
+        break
+      }
+      set net [[$source findITerm A] getNet]
+    }
+    dict lappend groups $group $time
+  }
+  set means {}
+  dict for {group times} $groups {
+    lappend means [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  puts [format "  clk gated groups: %d (the ungated registers one of them), group means %.1f to %.1f ps, spread %.1f ps" \
+    [dict size $groups] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] \
+    [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]]
 }
 
 # sram clock pins against the registers that they talk to

@@ -1,22 +1,28 @@
-# Repair of the routed database on its extracted parasitics. REPAIR_DB and REPAIR_SPEF in,
-# REPAIR_OUT out; REPAIR_MODE func (repair_design, setup and hold at SS and FF) or shift
-# (hold alone, REPAIR_CORNER ss or ff, one corner a session: with both loaded the test clock
-# mux's generated clock takes the SS latency at FF).
+# Repair at two stages. REPAIR_DB in, REPAIR_OUT out. Without REPAIR_SPEF the parasitics come
+# from the global route and the changed nets are routed globally; with it they are extracted
+# from the routed database and the changes are also routed in detail. REPAIR_MODE func
+# (repair_design, setup and hold at SS and FF) or shift (hold alone, REPAIR_CORNER ss or ff,
+# one corner a session: with both loaded the test clock mux's generated clock takes the SS
+# latency at FF, which showed hold misses of 116 ps that do not exist).
 set corners [expr {[info exists ::env(REPAIR_CORNER)] ? $::env(REPAIR_CORNER) : {ss ff}}]
 source $::env(FLOW_DIR)/setup.tcl
 read_db $build/$::env(REPAIR_DB)
 set mode [expr {[info exists ::env(REPAIR_MODE)] ? $::env(REPAIR_MODE) : "func"}]
 design_settings
 set ::clock_tree_built 1
-# The parasitics come before the SDC, whose port budgets take the register that stands at the
-# mean clock arrival when it is read. Read first, the SDC took one 12 ps later at FF and showed
-# +10.8 ps of hold where sign-off saw -1.2 ps (scan_in[10], run full3-l7).
-if {[llength $corners] > 1} {
-  foreach corner $corners {
-    read_spef -corner $corner $build/$::env(REPAIR_SPEF)
+set spef [expr {[info exists ::env(REPAIR_SPEF)] ? $::env(REPAIR_SPEF) : ""}]
+set label [expr {$spef eq "" ? "global route" : "extracted"}]
+# Extracted parasitics come before the SDC, whose port budgets take the register that stands at
+# the mean clock arrival when it is read. Read first, the SDC took one 12 ps later at FF and
+# showed +10.8 ps of hold where sign-off saw -1.2 ps (scan_in[10], run full3-l7).
+if {$spef ne ""} {
+  if {[llength $corners] > 1} {
+    foreach corner $corners {
+      read_spef -corner $corner $build/$spef
+    }
+  } else {
+    read_spef $build/$spef
   }
-} else {
-  read_spef $build/$::env(REPAIR_SPEF)
 }
 if {$mode eq "shift"} {
   set ::SIGNOFF_MODE shift
@@ -30,6 +36,9 @@ if {$mode eq "shift"} {
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set reports $build/reports
 set block [ord::get_db_block]
+if {$spef eq ""} {
+  estimate_parasitics -global_routing
+}
 
 proc worst {file label} {
   global corners mode
@@ -50,42 +59,13 @@ proc worst {file label} {
   }
 }
 set summary [open $reports/[file rootname $::env(REPAIR_OUT)].txt w]
-worst $summary "extracted, $mode"
+worst $summary "$label, $mode"
 
-# The clock network is LVT. The tree stage swaps what it reaches through buffers, inverters
-# and clock gates; the dummy loads below the test clock mux (63 inverters, run full3-l7) lie
-# behind its AND and AO21 gates. Here every buffer and inverter reached from the clock ports
-# through any cell but a register or macro takes its LVT twin, which has the same footprint
-# and pins, so the wiring stands.
-if {$mode eq "func"} {
-  set nets [list [[$block findBTerm clk] getNet] [[$block findBTerm apb_clk] getNet]]
-  set seen {}
-  set swapped 0
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set name [[$inst getMaster] getName]
-        if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]] ||
-            [[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|DLL|DHL|ASYNC)} $name]} {
-          continue
-        }
-        dict set seen [$inst getName] 1
-        if {[regexp {^((BUF|INV).*_ASAP7_75t_)(R|SL)$} $name -> base]} {
-          $inst swapMaster [[ord::get_db] findMaster ${base}L]
-          incr swapped
-        }
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  puts $summary "clock buffers and inverters swapped to LVT: $swapped"
+# clock cells of another Vt, such as the dummy loads below the test clock mux (63 inverters,
+# run full3-l7)
+if {$spef ne "" && $mode eq "func"} {
+  source $::env(FLOW_DIR)/clock_lvt.tcl
+  puts $summary "clock buffers and inverters swapped to LVT: [lvt_clock_network]"
   worst $summary "clock LVT, $mode"
 }
 
@@ -109,17 +89,20 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair. The changed nets are estimated from their global route; their slew limit keeps 10%.
-# The func round reroutes every wire (below), so it keeps 10 ps of setup margin against the
-# change of the unchanged nets' routes.
+# Repair. The changed nets are estimated from their global route, so the slew limit keeps 20%
+# on global-route parasitics (pins that met it there reached 396.5 ps against 320 on the
+# extracted wires of run full2-l7) and 10% on extracted ones. On extracted parasitics the func
+# round reroutes every wire (below), so it keeps 10 ps of setup margin against the change of
+# the unchanged nets' routes.
 global_route -start_incremental
 if {$mode eq "func"} {
-  repair_design -slew_margin 10
-  repair_timing -setup -setup_margin 10 -repair_tns 100
+  repair_design -slew_margin [expr {$spef eq "" ? 20 : 10}]
+  repair_timing -setup -setup_margin [expr {$spef eq "" ? 0 : 10}] -repair_tns 100
 }
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-# shift rounds repair to 0 ps: this extraction read sign-off's slack to 0.1 ps in run full-l7
-set hold_margin [expr {$mode eq "shift" ? 0 : 5}]
+# shift rounds on extracted parasitics repair to 0 ps: this extraction read sign-off's slack to
+# 0.1 ps in run full-l7
+set hold_margin [expr {$spef ne "" && $mode eq "shift" ? 0 : 5}]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
 set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 
@@ -206,9 +189,9 @@ proc route_all {} {
 }
 set drc $reports/[file rootname $::env(REPAIR_OUT)]_drc.rpt
 set log $reports/[file rootname $::env(REPAIR_OUT)]_route.log
-if {!$rewired} {
+if {$spef ne "" && !$rewired} {
   puts $summary "detailed route not run: no net changed"
-} else {
+} elseif {$spef ne ""} {
   if {$mode eq "func"} {
     route_all
     puts $summary "detailed route: every signal wire"
