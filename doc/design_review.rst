@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work, and the revised plan a second time. Each fault found
 is listed once with its failing case. Rows 1 to 13 are the findings on the plan and rows 14 to 19
-those on the revised plan. The covering runs are those of the testbench, the Murphi models of the
-cache, the RTL assertions and the sign-off timing.
+those on the revised plan. Rows 20 to 24 are the findings on the plan of release 1.1, the clock
+network balanced by construction. The covering runs are those of the testbench, the Murphi
+models of the cache, the RTL assertions, the sign-off timing and the flow's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +140,45 @@ cache, the RTL assertions and the sign-off timing.
      - The fill closes its entry in stage 2, where lookups join, and carries its waiting list to
        stage 5.
      - cache_pipeline model (the case is one of its covers), apb (SLVERR on one line)
+   * - 20
+     - The account of release 1.0 and the cause of DRT-1231 need release 1.0's tree, final and
+       ECO databases, but a rebuild in the same build folder replaces them, and a 1.1 that fails
+       sign-off would have replaced a signed-off 1.0.
+     - serious
+     - Release 1.0 is built and kept in a build folder of its own, and 1.1 builds in another. The
+       README moves to 1.1 only when both revisions pass its release run.
+     - the record's name of the kept folder's run (release-1.0d), the README's status
+   * - 21
+     - Merging the ECO's repair and reroute with the base's would bring in the base's full
+       route, which rips up clock wires, and drop the ECO's dont-touch repair options, so the
+       frozen tree would move. A shared file outside a stage's digest would leave a kept
+       database built by old code.
+     - serious
+     - The merge covers the base's scripts only. The ECO keeps its repair options and its
+       clock-wire keeping. A shared file is in the digest of every stage that reads it.
+     - ECO limits (worst clock arrival change) in the release run
+   * - 22
+     - The documents gave the ECO's ``c_*`` budget as 625 ps and ``m_axi_r*`` as 685 ps for the
+       whole interface, but ``c_ready`` is timed at 500 ps and ``m_axi_rready`` at 560 ps. A top
+       planned to 625 ps would miss ``c_ready`` by about 113 ps.
+     - serious
+     - The specification and the integration notes give the signed-off budgets by port and
+       direction, and the ECO's interface report gives both handshakes' slack at the wider
+       figure too.
+     - the integration notes' budget table against the ECO's constraint patch and limits
+   * - 23
+     - The clock report loads only the SS library and no activity, so it cannot give insertion
+       at TT and FF or clock power, and release 1.0 has no recorded clock power.
+     - minor
+     - Insertion and skew at TT and FF and the clock power come from sign-off's figures of each
+       final database, release 1.0's from its kept database.
+     - the record's before-and-after table
+   * - 24
+     - Halving the clock cells and lengthening clusters raises clock-pin slew (limit 60 ps at TT,
+       55.2 ps in 1.0), and four data banks were clocked 30.8 to 78.4 ps late against their
+       registers where about 40 ps early is planned. Either shows only at sign-off after a full
+       rebuild.
+     - serious
+     - Every tree is judged at the tree stage on clock-pin slew and each SRAM's offset as well,
+       and every SRAM must come out early.
+     - clock report on each tree database, sign-off's clock checks

@@ -4,13 +4,15 @@
 # then builds only the trunk, to the gates' and leaf buffers' clock pins, and no gated subtree
 # is left to balance afterwards. In release 1.0 the 15 gates of 256 registers each sat about
 # 100 um from their registers, whose subtrees spread over 120 um.
-set leaf_size 24
-set leaf_diameter 50.0
-# Sizes by cluster, so that each leaf cell takes about 45 ps at SS on placement parasitics
-# (ICGx1 took 64 ps into 8 to 11 registers, ICGx2 45 to 54 ps into 8 to 16, ICGx3 43 to 53 ps
-# into 16 to 24, run tree-e1).
-set leaf_gates {ICGx1_ASAP7_75t_L 7 ICGx2_ASAP7_75t_L 15 ICGx3_ASAP7_75t_L 1000}
-set leaf_buffers {BUFx2_ASAP7_75t_L 7 BUFx3_ASAP7_75t_L 15 BUFx4_ASAP7_75t_L 1000}
+# Cluster size and sizes by cluster, so that the registers' clock pins see at most about
+# 45 ps of slew at SS on placement parasitics, which was 38 ps at TT on release 1.0's tree and
+# 55.2 ps at TT once routed, against the limit of 60. Clusters of 24 registers within 50 um
+# behind ICGx3 and ICGx4 reached 64 to 75 ps at SS on average (run tree-e9).
+set leaf_size 16
+set leaf_diameter 30.0
+set leaf_slew 45.0
+set leaf_gates {ICGx2_ASAP7_75t_L 4 ICGx3_ASAP7_75t_L 8 ICGx4_ASAP7_75t_L 12 ICGx5_ASAP7_75t_L 1000}
+set leaf_buffers {BUFx4_ASAP7_75t_L 8 BUFx6f_ASAP7_75t_L 12 BUFx8_ASAP7_75t_L 1000}
 
 proc leaf_master {table count} {
   foreach {name limit} $table {
@@ -164,18 +166,20 @@ foreach count [lsort -integer [dict keys $cluster_counts]] {
 }
 puts "clock gates: $clones clones, registers per leaf cell (count:cells) [join $sizes {, }]"
 
-# Leaf cells are resized, one step a round and one step at most, towards the median output arrival of the leaf
-# cells of their clock, once the trunk is built and timed. A cluster's load and its distance
-# from the trunk otherwise set the delay of its last two cells, which spread over 115 ps at
-# SS (run tree-e6).
+# Leaf cells are resized, one step a round and two at most, once the trunk is built and timed.
+# A cell whose output slew is over the limit, or whose output arrival is later than the median
+# of its clock's leaf cells, takes the next size up. A cluster's load and its distance from the
+# trunk otherwise set the delay of its last two cells, which spread over 115 ps at SS (run
+# tree-e6). Cells are never made smaller than chosen for their load, because that cost slew.
 set leaf_families {
-  {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-   BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+  {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L
+   ICGx8DC_ASAP7_75t_L}
+  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
+   BUFx16f_ASAP7_75t_L}
 }
 
 proc balance_leaf_cells {rounds tolerance} {
-  global leaf_families
+  global leaf_families leaf_slew
   set block [ord::get_db_block]
   set leaves {}
   set first_size {}
@@ -202,7 +206,8 @@ proc balance_leaf_cells {rounds tolerance} {
       }
       set clock [get_full_name $clocks]
       set arrival [get_property [get_pins $name/$output] arrival_max_rise]
-      lappend arrivals [list $inst $clock $arrival]
+      set slew [get_property [get_pins $name/$output] slew_max_rise]
+      lappend arrivals [list $inst $clock $arrival $slew]
       dict lappend by_clock $clock $arrival
     }
     set targets {}
@@ -212,9 +217,9 @@ proc balance_leaf_cells {rounds tolerance} {
     }
     set changed 0
     foreach entry $arrivals {
-      lassign $entry inst clock arrival
+      lassign $entry inst clock arrival slew
       set offset [expr {$arrival - [dict get $targets $clock]}]
-      if {abs($offset) <= $tolerance} {
+      if {$slew <= $leaf_slew && $offset <= $tolerance} {
         continue
       }
       set master [[$inst getMaster] getName]
@@ -223,18 +228,18 @@ proc balance_leaf_cells {rounds tolerance} {
         if {$index < 0} {
           continue
         }
-        # at most one size from the one chosen for the cluster's load
         set first [lsearch -exact $family [dict get $first_size [$inst getName]]]
-        set index [expr {$offset > 0 ? $index + 1 : $index - 1}]
-        if {$index >= 0 && $index < [llength $family] && abs($index - $first) <= 1} {
+        incr index
+        if {$index < [llength $family] && $index - $first <= 2} {
           $inst swapMaster [[ord::get_db] findMaster [lindex $family $index]]
           incr changed
         }
       }
     }
     set times [lsort -real [dict get $by_clock clk]]
-    puts [format "clock leaves, round %d: %d leaf cells resized, clk leaf outputs %.1f to %.1f ps" \
-      $round $changed [lindex $times 0] [lindex $times end]]
+    set slews [lsort -real [lmap entry $arrivals {lindex $entry 3}]]
+    puts [format "clock leaves, round %d: %d leaf cells resized, clk leaf outputs %.1f to %.1f ps, worst slew %.1f ps" \
+      $round $changed [lindex $times 0] [lindex $times end] [lindex $slews end]]
     if {!$changed} {
       break
     }

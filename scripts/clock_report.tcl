@@ -170,6 +170,18 @@ dict for {clock registers} $register_arrival {
     $clock [llength $times] $low $high $mean [expr {$high - $low}]]
 }
 
+# clock-pin slew at SS; the limit of 60 ps holds at TT
+set worst_slew 0.0
+set worst_slew_pin ""
+dict for {name pin} $clock_pin_of {
+  set slew [get_property $pin slew_max_rise]
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_slew_pin [get_full_name $pin]
+  }
+}
+puts [format "  register clock-pin slew at SS: worst %.1f ps at %s" $worst_slew $worst_slew_pin]
+
 # the clock path of the latest register on clk and of the one nearest the mean, cell by cell
 proc path_stages {name} {
   set block [ord::get_db_block]
