@@ -1,3 +1,24 @@
+Release 1.0 from an empty build folder: run release-1.0c
+========================================================
+
+One ``make signoff`` from a clean checkout of d8c0025 (release 1.0's scripts; the later commits
+change records only) with an empty build folder, as a new user would run it. It took 5 h 12 min,
+the ECO at make's 6 threads, and exited with status 0::
+
+    SIGNOFF PASS spgemm: 27 passed
+    SIGNOFF PASS spgemm_eco: 28 passed
+
+No copy of the locked files lay beside that checkout, so the lock check was not applicable,
+which is the one pass fewer than in run release-1.0b. Every figure of the base and of the ECO
+equalled run release-1.0b's (setup +12.8 and +14.8 ps at SS, hold +3.1 and +3.6 ps at FF; ECO 9
+cells added, 91 moved, worst clock arrival change 2.54 ps), the own checks and ECO limits
+passed, and the ECO's router again reported 52 markers after iteration 15. This run stands for
+the "not run" line of release 1.0b's record below.
+
+Run release-1.0d is release 1.0's base rebuilt again from df5831e, in a build folder of its own,
+by ``make final`` at the release's thread counts, so that its tree, final and ECO databases can be
+read beside release 1.1's (``runs/clock_tree.rst``).
+
 Release 1.0: run release-1.0b
 =============================
 
