@@ -274,7 +274,21 @@ if {[dict exists $register_arrival clk]} {
         break
       }
       if {[string match ICG* [[$source getMaster] getName]]} {
-        set group [[[$source findITerm ENA] getNet] getName]
+        # the enable's source, through the buffers that repair put on it
+        set enable [[$source findITerm ENA] getNet]
+        while {1} {
+          set enable_source ""
+          foreach iterm [$enable getITerms] {
+            if {[$iterm isOutputSignal]} {
+              set enable_source [$iterm getInst]
+            }
+          }
+          if {$enable_source eq "" || ![string match BUF* [[$enable_source getMaster] getName]]} {
+            break
+          }
+          set enable [[$enable_source findITerm A] getNet]
+        }
+        set group [$enable getName]
         break
       }
       set net [[$source findITerm A] getNet]
