@@ -232,7 +232,41 @@ file.
      - 0 markers, DRC and LVS clean, both revisions
      - 63,991 base, 64,000 ECO placed
      - 9,985.8 / 9,987.6 um2 cells, 60.3%
+   * - release-1.0d
+     - df5831e, make final in a build folder of its own, then signoff run
+     - base SIGNOFF PASS (29 passed), every figure equal to release 1.0's
+     - 7
+     - +12.8 (SS, sign-off)
+     - 0
+     - +3.1 (FF)
+     - 0
+     - 0 markers, DRC and LVS clean
+     - 63,991 placed
+     - 60.3%
+   * - tree-e1 to tree-e10
+     - flow/cts.tcl trials at the tree stage on release-1.0d's placement
+     - tree stage only (clock report on placement parasitics)
+     - 7
+     - -7.9 to +4.7 (SS, tree stage)
+     - 0
+     - -11.1 to +3.1 (FF, tree stage)
+     - n/a
+     - n/a
+     - 62,115 to 62,824
+     - n/a
+   * - base-1.1
+     - 1cd5e5e (flow), make final over release-1.0d's placement, then signoff run
+     - base SIGNOFF FAIL (drc: 1 marker of rule V1.S.2), every other check and the own checks
+       pass
+     - 7
+     - +6.8 (SS, sign-off)
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0 markers, LVS clean, DRC 1 marker
+     - 58,429 placed
+     - 59.1%
 
 Records: ``synth_lanes.rst``, ``place.rst``, ``cts_route.rst``, ``cts_route2.rst``,
 ``cts_route3.rst``, ``route4.rst``, ``signoff1.rst``, ``full2.rst``, ``full3.rst``,
-``views.rst``, ``eco.rst``, ``release.rst``.
+``views.rst``, ``eco.rst``, ``release.rst``, ``clock_tree.rst``.

@@ -96,3 +96,74 @@ tree-e2 shows what large clusters do: a BUFx8 leaf buffer into 20 gates 43 um ap
 and the data bank registers came 100 ps late. Runs tree-e1 to tree-e9 met skew and insertion
 with clock-pin slew far over the limit (ICGx1 to ICGx3 into 8 to 24 registers, 60 to 167 ps at
 SS); run tree-e10 is the one kept, and the base of release 1.1 was built from it.
+
+Base of release 1.1: run base-1.1
+---------------------------------
+
+``make final`` at commit 1cd5e5e's flow scripts (the tree of run tree-e10) over release 1.0's
+placement, from 21:54 to 23:41 UTC, then ``signoff run`` and the own checks. The global route
+had no overflow, and the repairs added 848 cells at global route (1,711 for release 1.0) and 40
+on the extracted route (88). Sign-off::
+
+    FAIL  drc          3 of 4 items passed
+            fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances ...'
+            at (12.16, 153.53) in spgemm
+
+Every other check passed: setup +6.8 ps at SS, +172.9 at TT, +263.4 at FF; hold +22.7, +12.4
+and +4.7 ps (func), shift setup +771.9 ps and hold +4.7 ps at FF; no slew or capacitance pin
+over its limit; LVS, routing and IR drop (1.98%) clean; equivalence with the cloned gates
+proved. The own checks (scan shift, four-state reset, Vt mix, clock report, floorplan) pass.
+
+The DRC marker lies between the V1 cut of the QN pin of ``lanes[1].u_lane.slots[0].buffer[79]``
+and that of the clock pin of the ICGx8DC gate in the row below, 72 nm and 126 nm apart. The
+router's LEF rules do not hold this spacing. The new stage ``flow/drc_fix.tcl`` moves the flop
+one site east into free sites and routes its nets again. Its first incremental route stopped on
+DRT-1231 at the untouched pin ``lanes[5].u_lane.fetch_line[12]/SE``, in a session of its own with
+one cell moved, so the loss is not tied to the ECO's global route in the same session. The
+stage now falls back to routing every signal wire but the clock's; that run had not finished
+when this record was written, and the base of 1.1 is not signed off.
+
+Before and after
+----------------
+
+Release 1.0 is run release-1.0d (its sign-off passed, 29 checks, every figure equal to release
+1.0's). Release 1.1's base is run base-1.1 above. Insertion is the mean clock arrival at the
+port registers, skew the spread over the registers on ``clk``, both from sign-off at TT and FF
+and from the clock report on the extracted final database at SS. Clock power is sign-off's at
+TT on the bench workload.
+
+========================================  ==========  ==========================  ==============================
+figure                                    target      release 1.0                 base of 1.1
+========================================  ==========  ==========================  ==============================
+mean insertion at SS, TT, FF (ps)         <= 450 SS   609.5, 463.0, 378.7         389.7, 302.0, 251.5
+skew over the registers at SS (ps)        <= 100      169.2                       95.1
+clock buffers, inverters, dummy loads     <= 2,218    4,437                       790
+clock gates                               reported    274 ICGx1                   1,094, ICGx2 to ICGx8DC
+hold buffers                              <= 2,500    4,590                       1,707
+clock power at TT (mW)                    <= 4.0      5.79                        6.05
+clock-pin slew at TT (ps)                 <= 60       55.2                        39.7
+port registers from the mean at SS (ps)   <= 62.5     32.0                        51.4
+SRAMs clocked early                       every one   4 late, by 30.8 to 78.4 ps  2 late, data banks 0 and 1 by
+                                                                                  1.4 and 3.3 ps, the others 0.1
+                                                                                  to 65.1 ps early
+placed cells; utilization                 reported    63,991; 60.3%               58,429; 59.1%
+========================================  ==========  ==========================  ==============================
+
+Insertion, skew, clock cells, hold buffers and clock-pin slew meet their targets. Two do not.
+
+Clock power rose by 0.26 mW. The gates now sit at the leaves, so the trunk and 1,094 gate clock
+pins toggle every cycle whatever the enables do, where release 1.0's gated subtrees, 3,000
+buffers and dummy loads among them, were quiet while their gate was off. The leaf gates were
+upsized for slew and arrival (ICGx5 383, ICGx6p67DC 46, ICGx8DC 127). Without the bench's
+activity, OpenSTA's clock group on the routed databases (``report_power`` at TT, default
+activity) reads 7.50 mW for 1.1 against 8.45 mW for 1.0, with the gates at 2.21 mW against
+0.22 mW. The next attempt keeps the gates above their subtrees, each placed at its registers'
+centre and cloned only where a group spans the block, with small gates and leaf buffers below.
+
+Data banks 0 and 1 came 1.4 and 3.3 ps late once routed and extracted. The SRAM step had read
+them 22.7 and 23.6 ps early on placement parasitics (late arrivals), and the clock report 8.9 ps
+early at the tree stage (the mean of early and late arrivals), so the routed nets to them lost
+about 10 ps against their registers. The step aims at 40 ps and keeps nothing for that change.
+
+Pictures: ``clock_release_1.0.png`` and ``clock_base_1.1.png`` show each final database with
+its clock nets and without the signal and supply nets.
