@@ -716,20 +716,23 @@ view, so the SRAM figures, and every result that rests on them, are estimates.
 Clock tree
 ----------
 
-One tree is built from ``clk`` on the west edge. The SRAM clock pins hang on the register tree
-one level above the registers that talk to them, so that they are clocked about 40 ps early. The
-SRAM inputs need 50 ps of hold, 60 ps with uncertainty, while a scan flop's fast clock-to-output
-is about 30 ps. Clocked together, each of the about 2,800 live SRAM inputs (8 x 264 on the data
-SRAMs, 2 x 73 on the tags and 7 x 80 on the queues) would need about three hold buffers. The
-early clock spends 40 ps of the ample setup slack of those inputs instead, and SRAM reads gain
-it. The hold buffers that remain are counted per channel after the tree. Clock nets are routed
-on M5 to M7 with double spacing.
+One tree is built from ``clk`` on the west edge, and every register is one cell below its sinks.
+Each clock gate is cloned by location, one clone for each cluster of at most 16 of its
+registers within 30 um, and the clone stands at its cluster's centre. The ungated registers get
+leaf buffers in the same way. The tree builder builds only the trunk to these leaf cells,
+without dummy loads. Each leaf cell is sized for its cluster's load and then upsized, one step
+at a time and two at most, while its output slew is over 45 ps at SS or its output is later than
+the median of the leaf cells. The gated groups therefore come out balanced by construction, and
+no group is delayed afterwards.
 
-The tree builder balances the clock gates' input pins against the ungated register tree, but not
-the subtrees below the gates, which differ with the size of each group. After the tree, every
-group whose mean arrival is more than 12 ps early against the 90th percentile of the flops'
-arrivals gets buffers ahead of its gate's clock pin, and the ungated registers get them at the
-root of their own tree, until each group is within 12 ps.
+The SRAM clock pins get buffers of their own on the two lowest trunk levels, on the net that
+clocks each SRAM nearest 40 ps before the registers that talk to it. The SRAM inputs need 50 ps
+of hold, 60 ps with uncertainty, while a scan flop's fast clock-to-output is about 30 ps.
+Clocked together, each of the about 2,800 live SRAM inputs (8 x 264 on the data SRAMs, 2 x 73 on
+the tags and 7 x 80 on the queues) would need about three hold buffers. The early clock spends
+40 ps of the ample setup slack of those inputs instead, and SRAM reads gain it. The hold buffers
+that remain are counted per channel after the tree. Clock nets are routed on M5 to M7 with
+double spacing, and every clock cell is LVT.
 
 Budgets
 -------
