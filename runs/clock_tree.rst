@@ -88,7 +88,10 @@ tree-e10  e9, clusters of 16 in 30 um, ICGx2 to x5, leaf     477.8    106.0    7
 ========  =================================================  =======  =======  ======  ======  ======
 
 Clock buffers count the buffers and inverters on clock nets, which leaves out the dummy loads
-(1,360 more in 1.0) and the gates. Run tree-e5 built a trunk of its own (three levels of
+(1,360 more in 1.0) and the gates. Run tree-e8, run tree-e6 with leaf cells resized both ways, read skew 137.4 ps: the latest and
+earliest registers both sat behind gates that the builder had hung on trunk nets above its leaf
+buffers, one level early, and one of them had been cut to ICGx1 and took 142 ps. Those leaf cells
+now get a buffer of their own, and resizing only goes up. Run tree-e5 built a trunk of its own (three levels of
 fanout 16, 8 and 8 from the bounding-box centres) and was not better below the root: 391 ps from
 its root buffer to the latest register against 377 ps for the builder's. Its SRAM buffers were
 still on the port net when it was read, so its whole-tree figures are not comparable. Run
