@@ -126,6 +126,11 @@ one cell moved, so the loss is not tied to the ECO's global route in the same se
 stage now falls back to routing every signal wire but the clock's; that run had not finished
 when this record was written, and the base of 1.1 is not signed off.
 
+The ECO's interface report (``flow/eco_interface.tcl``, now with ``m_axi_rready``) was tried on
+this base's final database with the ECO's constraints, before any ECO change, at SS:
+``c_ready`` setup +75.3 ps at its signed-off 500 ps and -49.7 ps at 625 ps, ``m_axi_rready``
++399.9 ps at 560 ps and +274.9 ps at 685 ps.
+
 Before and after
 ----------------
 
