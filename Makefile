@@ -46,7 +46,6 @@ SOURCES_routed_repair := $(SDC) $(SETUP) flow/repair.tcl flow/clock_lvt.tcl
 SOURCES_detail_route := $(SETUP) flow/detail_route.tcl flow/image.tcl
 SOURCES_extract := $(SETUP) flow/extract.tcl
 SOURCES_route_check := $(SDC) $(SETUP) flow/route_check.tcl
-SOURCES_drc_fix := $(SETUP) flow/drc_fix.tcl
 SOURCES_finish := $(SETUP) flow/finish.tcl flow/clock_lvt.tcl flow/image.tcl
 
 .PHONY: FORCE
@@ -61,7 +60,7 @@ floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_detail.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_route.odb
-route-repair: $(BUILD)/5_5_fix.odb $(ROUTE_CHECKS)
+route-repair: $(BUILD)/5_4_shift.odb $(ROUTE_CHECKS)
 final: $(BUILD)/final.odb $(BUILD)/final.gds
 gds: $(BUILD)/final.gds
 views: $(VIEWS)
@@ -145,22 +144,15 @@ $(BUILD)/5_4_shift.odb: $(BUILD)/5_4_shift_ss.odb $(BUILD)/5_4_shift_ss.spef $(c
 $(BUILD)/5_4_shift.spef: $(BUILD)/5_4_shift.odb $(call digest,extract) | $(LOGS)
 	EXTRACT_DB=5_4_shift.odb EXTRACT_SPEF=5_4_shift.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_shift.log
 
-# cells moved off rule V1.S.2 of the sign-off DRC, and their nets routed again
-$(BUILD)/5_5_fix.odb: $(BUILD)/5_4_shift.odb $(call digest,drc_fix) | $(LOGS) $(REPORTS)
-	$(OPENROAD_ROUTE) flow/drc_fix.tcl 2>&1 | tee $(LOGS)/drc_fix.log
-
-$(BUILD)/5_5_fix.spef: $(BUILD)/5_5_fix.odb $(call digest,extract) | $(LOGS)
-	EXTRACT_DB=5_5_fix.odb EXTRACT_SPEF=5_5_fix.spef $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/extract_fix.log
-
-$(ROUTE_CHECKS) &: $(BUILD)/5_5_fix.spef $(call digest,route_check) | $(LOGS)
+$(ROUTE_CHECKS) &: $(BUILD)/5_4_shift.spef $(call digest,route_check) | $(LOGS)
 	for mode in func shift; do for corner in ss ff; do \
-	  CHECK_DB=5_5_fix.odb CHECK_SPEF=5_5_fix.spef CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	  CHECK_DB=5_4_shift.odb CHECK_SPEF=5_4_shift.spef CHECK_MODE=$$mode CHECK_CORNER=$$corner \
 	    CHECK_OUT=route_check_$${mode}_$$corner.txt $(OPENROAD) flow/route_check.tcl 2>&1 \
 	    | tee $(LOGS)/route_check_$${mode}_$$corner.log || exit 1; \
 	done; done
 
 # fill, final database, DEF and netlist
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/5_5_fix.odb $(ROUTE_CHECKS) $(call digest,finish) | $(LOGS) $(REPORTS)
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/5_4_shift.odb $(ROUTE_CHECKS) $(call digest,finish) | $(LOGS) $(REPORTS)
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/finish.log
 	IMAGE_DB=$(BUILD_DIR)/final.odb IMAGE_FILE=$(BUILD_DIR)/reports/final.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/image.tcl > $(LOGS)/final_image.log 2>&1

@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
-read_db $build/5_5_fix.odb
+read_db $build/5_4_shift.odb
 design_settings
 set block [ord::get_db_block]
 

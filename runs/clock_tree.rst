@@ -119,12 +119,15 @@ proved. The own checks (scan shift, four-state reset, Vt mix, clock report, floo
 
 The DRC marker lies between the V1 cut of the QN pin of ``lanes[1].u_lane.slots[0].buffer[79]``
 and that of the clock pin of the ICGx8DC gate in the row below, 72 nm and 126 nm apart. The
-router's LEF rules do not hold this spacing. The new stage ``flow/drc_fix.tcl`` moves the flop
-one site east into free sites and routes its nets again. Its first incremental route stopped on
-DRT-1231 at the untouched pin ``lanes[5].u_lane.fetch_line[12]/SE``, in a session of its own with
-one cell moved, so the loss is not tied to the ECO's global route in the same session. The
-stage now falls back to routing every signal wire but the clock's; that run had not finished
-when this record was written, and the base of 1.1 is not signed off.
+router's LEF rules do not hold this spacing. A stage after the routed repair (run drc-fix-1.1)
+moved the flop one site east into free sites and destroyed the wires of its 5 nets. Its
+incremental detailed route stopped in iteration 0 on DRT-1231 at the untouched pin
+``lanes[5].u_lane.fetch_line[12]/SE``, in a session of its own with one cell moved, so the loss
+is not tied to the ECO's global route in the same session. Its fallback routed every signal wire
+again with the clock wires kept, as the ECO does, and ended after iteration 15 with 9 violations
+(4 shorts, 3 end-of-line keep-outs, 1 cut spacing, 1 metal spacing), while timing stayed met
+(+10.4 ps at SS, +4.6 ps hold at FF). The stage was taken out of the flow, and the marker is
+open: the next try routes every wire again, the clock's too, as the base's routed repair does.
 
 The ECO's interface report (``flow/eco_interface.tcl``, now with ``m_axi_rready``) was tried on
 this base's final database with the ECO's constraints, before any ECO change, at SS:
