@@ -24,10 +24,11 @@ reset                   minimum low time
 ``apb_rst_n``           4 ``apb_clk`` cycles
 ======================  ===================================
 
-Both clocks must run while either reset is low. Either reset can assert and release
-asynchronously, because the block synchronizes both edges. The release of ``rst_n`` must still
-meet the interconnect's own rules for ARESETn. The two resets are independent: a core reset
-alone aborts the pass, and an APB reset alone lets a running pass finish.
+Both clocks must run while either reset is low. Outside reset, either clock may stop. Either
+reset can assert and release asynchronously, because the block synchronizes both edges. The
+release of ``rst_n`` must still meet the interconnect's own rules for ARESETn. The two resets
+are independent: a core reset alone aborts the pass, and an APB reset alone lets a running pass
+finish.
 
 After a core reset the block sweeps its cache for 128 ``clk`` cycles, and START is refused
 (NOT_READY) until the sweep has ended.

@@ -192,7 +192,7 @@ Ports
      - out
      - ``apb_clk``
      - 0
-     - read data, 0 outside a read
+     - read data, 0 outside a read and the cycle that follows it
    * - ``apb_pready``
      - 1
      - out
@@ -429,7 +429,7 @@ read 0.
      - R
      - 0
      - ``clk`` cycles in which the last completed pass was running, from the acceptance of its
-       start to its done, the INVALIDATE sweep included
+       start to its done
    * - 0x024
      - PRODUCTS
      - R
@@ -440,7 +440,7 @@ read 0.
      - R
      - 0
      - ``clk`` cycles from the fold's first product to its last, both included, in the last
-       completed pass
+       completed pass, and 0 when the pass has no product
    * - 0x02C
      - OUTPUTS
      - R
@@ -470,7 +470,8 @@ STATUS reads 0x8 until the APB side has loaded the core's state after its reset,
 before ``apb_pready`` rises, so the first completed read already shows the loaded state.
 NOT_READY is set while the core is in reset or in the sweep after its reset, before the core has
 seen the start request low after its reset, and while a start handshake has not settled (from
-the START write until the core's acknowledge has fallen again).
+the START write until the core's acknowledge has fallen again). After a core reset, NOT_READY
+rises one ``apb_clk`` cycle before BUSY clears and ABORTED is set.
 
 Host sequence
 ~~~~~~~~~~~~~
@@ -534,8 +535,8 @@ Where requests meet
      - Refused with ``apb_pslverr``. Nothing changes.
    * - size or count write while BUSY, or a size above 65,535
      - Refused with ``apb_pslverr``. The register keeps its value.
-   * - W1C of an ERRORS bit in the cycle in which a pass sets it
-     - The bit stays set.
+   * - W1C of an ERRORS bit whose access phase ends on the edge on which a pass sets the bit
+     - The bit stays set. A W1C whose access phase ends later clears it.
    * - STATUS read in the cycle in which DONE is set
      - Shows the state of the cycle before the read completes, so either BUSY or DONE. The next
        read shows DONE.
@@ -546,7 +547,10 @@ Where requests meet
      - Served normally. STATUS shows NOT_READY, and ABORTED if a pass was running. START is
        refused. Size and count writes are accepted when BUSY is low.
    * - APB reset during a START write
-     - The write is not completed on the bus and no pass starts.
+     - A START write that the reset cuts is not completed and starts no pass. One that the master
+       holds through the reset completes after it against the reset registers, so a pass with
+       NONZEROS 0 starts if the core is idle. A reset that falls within three ``apb_clk`` cycles
+       after a completed START write can cancel the pass, and STATUS then shows the block idle.
    * - core reset during the start handshake
      - The pass is reported ABORTED and does not run, even if the request was still high when
        the core left reset.

@@ -78,8 +78,9 @@ length         15:0     number of elements in the B row
 The line address counts 32-byte lines. A B row is a packed array of 32-bit elements
 {column[31:16], value BF16[15:0]}, eight to a line, with element k of a line in bits 32k+31:32k.
 A B row starts at element 0 of its first line and occupies lines line, line + 1, up to
-line + ceil(length / 8) - 1, and the last line can be partly used. Columns must be strictly
-ascending within a row, which the block does not check. A length of 0 selects an empty row.
+line + ceil(length / 8) - 1, and the last line can be partly used. A B row must not pass line
+0xFFFFFFFF. Columns must be strictly ascending within a row, which the block does not check. A
+length of 0 selects an empty row.
 
 Queue words, the streams inside the merge tree and ``c_data`` share one 64-bit format:
 {row[63:48], column[47:32], value FP32[31:0]}. The key is bits 63:32 and orders elements by row,
@@ -152,18 +153,22 @@ Pass
 
 The host writes the sizes (``ROWS``, ``INNER``, ``COLUMNS``) and the nonzero count of A
 (``NONZEROS``), then writes ``CONTROL`` with START, and with INVALIDATE if B has changed in
-memory since the last pass. The core accepts the start when it is idle, copies the
-configuration and takes exactly ``NONZEROS`` elements of A. With INVALIDATE, the 128-cycle sweep
-runs at the start of the pass, and the lanes' cache requests wait for it while A is already
-taken. Rows of A must arrive in ascending order, with each row's elements contiguous. The pass is
-done when the fold has consumed the final marker and the last C element has been taken at the
-port.
+memory since the last pass. The core accepts the start when it is idle, copies the configuration
+and takes exactly ``NONZEROS`` elements of A. With INVALIDATE, the 128-cycle sweep runs at the
+start of the pass, and the lanes' cache requests wait for it while A is already taken. A pass
+whose elements need no line can be done before its sweep ends. The sweep then goes on, and the
+next pass's cache requests wait for it. Rows of A must arrive in ascending order, with each
+row's elements contiguous. The pass is done when the fold has consumed the final marker and the
+last C element has been taken at the port.
 
 Errors in A do not stop a pass. The element is counted towards ``NONZEROS`` and then dropped.
 
 * ROW_OVERFLOW: the (LANES + 1)-th and later elements of a row.
 * ROW_ORDER: an element whose row is below the current row.
 * INDEX_RANGE: an element with row >= ``ROWS`` or column >= ``INNER``.
+
+An element that meets several conditions raises only the first of ROW_ORDER, INDEX_RANGE and
+ROW_OVERFLOW.
 
 A dropped element changes neither the current row nor the element count of that row, and C is
 the result of the elements that were kept. A B element whose column is >= ``COLUMNS`` also sets
@@ -482,7 +487,7 @@ reset arrives. No port accepts a transfer while the logic behind it is in reset.
 * Both resets together leave the block idle with the registers at their reset values, and START
   is refused until the sweep has ended.
 
-Both clocks must run while either reset is low.
+Both clocks must run while either reset is low. Outside reset, either clock may stop.
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
@@ -776,7 +781,7 @@ Budgets
 A budget is the delay outside the block, with a minimum of 0 for hold. It counts from the mean
 clock arrival at the registers of the block, and it holds for every port of the interface,
 including the handshake signal that runs the other way (``a_ready``, ``m_axi_arready``,
-``m_axi_rready`` and ``c_ready``).
+``m_axi_rready`` and ``c_ready``), except where the table gives the handshake its own figure.
 
 ECO revision
 ------------
