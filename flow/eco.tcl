@@ -364,25 +364,43 @@ puts $summary "cells added: $added, resized: $resized, moved: $moved, removed: [
 # violations remain. If the route loses a pin's access point (DRT-1231), every signal wire but
 # the clock tree's is destroyed and routed again on the kept global route, once: in run
 # full3-l7 the base's incremental route lost the same untouched pin after its net's wires were
-# destroyed, three times. The clock nets keep their wires, so the tree stays as it was. A start
-# database without wires (a global route) has nothing to route in detail.
+# destroyed, three times. The clock nets keep their wires, so the tree stays as it was. V1 cuts
+# that the route leaves corner to corner move a cell and route its nets again, as in the base's
+# repair. A start database without wires (a global route) has nothing to route in detail.
 if {$routed} {
   set drc $reports/eco_drc.rpt
   set log $reports/eco_route.log
-  if {[catch {tee -file $log "detailed_route -output_drc $drc -droute_end_iter 15 -verbose 1"} message]} {
-    set file [open $log]
-    set lost [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} "[read $file]\n$message"]
-    close $file
-    if {![llength $lost]} {
-      error "detailed route of the ECO: $message"
-    }
-    puts $summary "incremental route stopped: [lindex $lost 0]; every signal wire but the clock's routed again"
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+  proc route_detail {everything} {
+    global block drc log summary
+    if {[catch {tee -file $log "detailed_route -output_drc $drc -droute_end_iter 15 -verbose 1"} message]} {
+      set file [open $log]
+      set lost [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} "[read $file]\n$message"]
+      close $file
+      if {![llength $lost] || $everything} {
+        error "detailed route of the ECO: $message"
       }
+      puts $summary "incremental route stopped: [lindex $lost 0]; every signal wire but the clock's routed again"
+      foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND CLOCK} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      tee -file $log "detailed_route -output_drc $drc -droute_end_iter 15 -verbose 1"
     }
-    tee -file $log "detailed_route -output_drc $drc -droute_end_iter 15 -verbose 1"
+  }
+  route_detail 0
+  # V1 pairs move cells other than the clock tree's, which stays where it is
+  source $::env(FLOW_DIR)/v1_spacing.tcl
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[v1_movable $inst] == 2} {
+      lappend held [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus FIXED
+    }
+  }
+  set v1_left [v1_route $block $summary]
+  foreach pair $held {
+    [lindex $pair 0] setPlacementStatus [lindex $pair 1]
   }
   check_antennas
   set violations 0
@@ -392,6 +410,7 @@ if {$routed} {
     close $file
   }
   puts $summary "detailed route violations: $violations"
+  puts $summary "V1 corner conflicts left: $v1_left"
 } else {
   puts $summary "detailed route not run: the start database has no wires"
 }

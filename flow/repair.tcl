@@ -120,6 +120,15 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# V1 cuts corner to corner in the routed input: one cell of each pair moves, and its nets are
+# routed again with the changed ones
+if {$spef ne ""} {
+  source $::env(FLOW_DIR)/v1_spacing.tcl
+  set conflicts [v1_conflicts $block]
+  puts $summary "V1 corner conflicts before the route: [llength $conflicts]"
+  v1_clear $block $conflicts $summary
+}
 check_placement -verbose
 
 # nets whose pins changed or whose cells were added, resized or moved
@@ -189,10 +198,9 @@ proc route_all {} {
 }
 set drc $reports/[file rootname $::env(REPAIR_OUT)]_drc.rpt
 set log $reports/[file rootname $::env(REPAIR_OUT)]_route.log
-if {$spef ne "" && !$rewired} {
-  puts $summary "detailed route not run: no net changed"
-} elseif {$spef ne ""} {
-  if {$mode eq "func"} {
+proc route_detail {everything} {
+  global drc log summary
+  if {$everything} {
     route_all
     puts $summary "detailed route: every signal wire"
   }
@@ -200,13 +208,19 @@ if {$spef ne "" && !$rewired} {
     set file [open $log]
     set lost [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} "[read $file]\n$message"]
     close $file
-    if {![llength $lost] || $mode eq "func"} {
+    if {![llength $lost] || $everything} {
       error "detailed route of the repair: $message"
     }
     puts $summary "incremental route stopped: [lindex $lost 0]; detailed route: every signal wire"
     route_all
     tee -file $log "detailed_route -output_drc $drc -droute_end_iter 15 -verbose 1"
   }
+}
+if {$spef ne "" && !$rewired} {
+  puts $summary "detailed route not run: no net changed"
+} elseif {$spef ne ""} {
+  route_detail [expr {$mode eq "func"}]
+  set v1_left [v1_route $block $summary]
   check_antennas
   set violations 0
   if {[file exists $drc]} {
@@ -215,6 +229,7 @@ if {$spef ne "" && !$rewired} {
     close $file
   }
   puts $summary "detailed route violations: $violations"
+  puts $summary "V1 corner conflicts left: $v1_left"
 }
 close $summary
 write_db $build/$::env(REPAIR_OUT)

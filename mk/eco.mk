@@ -8,7 +8,7 @@ ECO_THREADS ?= 6
 ECO_OPENROAD := openroad -no_init -exit -threads $(ECO_THREADS)
 ECO_SIGNOFF_CORES ?= 8
 ECO_CHECKS := build/checks/spgemm_eco
-SOURCES_eco := $(SDC) eco/spgemm_eco.sdc.patch $(SETUP) flow/eco.tcl flow/image.tcl
+SOURCES_eco := $(SDC) eco/spgemm_eco.sdc.patch $(SETUP) flow/eco.tcl flow/v1_spacing.tcl flow/image.tcl
 
 .PHONY: eco eco-signoff eco-checks eco-interface
 
