@@ -395,7 +395,7 @@ if {$routed} {
   foreach inst [$block getInsts] {
     if {[v1_movable $inst] == 2} {
       lappend held [list $inst [$inst getPlacementStatus]]
-      $inst setPlacementStatus FIXED
+      $inst setPlacementStatus FIRM
     }
   }
   set v1_left [v1_route $block $summary]

@@ -266,6 +266,18 @@ file.
      - 0 markers, LVS clean, DRC 1 marker
      - 58,429 placed
      - 59.1%
+   * - base-1.1b
+     - 48cb2a5 (V1 step), make final from an empty build folder, then make signoff
+     - base SIGNOFF PASS (28 passed), own checks pass; ECO not signed off (its build stopped
+       before its V1 step)
+     - 7
+     - +6.8 (SS, sign-off)
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0 markers, DRC and LVS clean
+     - 58,429 placed
+     - 59.1%
 
 Records: ``synth_lanes.rst``, ``place.rst``, ``cts_route.rst``, ``cts_route2.rst``,
 ``cts_route3.rst``, ``route4.rst``, ``signoff1.rst``, ``full2.rst``, ``full3.rst``,

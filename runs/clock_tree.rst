@@ -117,28 +117,54 @@ and +4.7 ps (func), shift setup +771.9 ps and hold +4.7 ps at FF; no slew or cap
 over its limit; LVS, routing and IR drop (1.98%) clean; equivalence with the cloned gates
 proved. The own checks (scan shift, four-state reset, Vt mix, clock report, floorplan) pass.
 
-The DRC marker lies between the V1 cut of the QN pin of ``lanes[1].u_lane.slots[0].buffer[79]``
-and that of the clock pin of the ICGx8DC gate in the row below, 72 nm and 126 nm apart. The
-router's LEF rules do not hold this spacing. A stage after the routed repair (run drc-fix-1.1)
-moved the flop one site east into free sites and destroyed the wires of its 5 nets. Its
-incremental detailed route stopped in iteration 0 on DRT-1231 at the untouched pin
-``lanes[5].u_lane.fetch_line[12]/SE``, in a session of its own with one cell moved, so the loss
-is not tied to the ECO's global route in the same session. Its fallback routed every signal wire
-again with the clock wires kept, as the ECO does, and ended after iteration 15 with 9 violations
-(4 shorts, 3 end-of-line keep-outs, 1 cut spacing, 1 metal spacing), while timing stayed met
-(+10.4 ps at SS, +4.6 ps hold at FF). The stage was taken out of the flow, and the marker is
-open: the next try routes every wire again, the clock's too, as the base's routed repair does.
+The marker lies on the ICGx8DC gate ``_85923__clone_9``. Its clock pin has an M2 strap with V1
+cuts down to the pin's M1, and the router reached the pin with a via of its own onto that M1, 10
+nm across and 18 nm along from the strap's last cut: 20.6 nm corner to corner, where V1.S.2 asks
+23 nm of two cuts that both have an M2 end-cap of more than 5 nm on their facing sides. The
+technology LEF gives the router 18 nm of V1 spacing in every direction. The same via stands in
+the first detailed route of run base-1.1b (``5_route.odb``), where the other 126 ICGx8DC gates
+are reached on their M2 strap, with no via of the router's on the pin. Run drc-fix-1.1 moved a
+flop of the row above one site and routed its nets again, with the clock wires kept: its route
+ended with 9 violations, and its stage is not in the flow.
 
 The ECO's interface report (``flow/eco_interface.tcl``, now with ``m_axi_rready``) was tried on
 this base's final database with the ECO's constraints, before any ECO change, at SS:
 ``c_ready`` setup +75.3 ps at its signed-off 500 ps and -49.7 ps at 625 ps, ``m_axi_rready``
 +399.9 ps at 560 ps and +274.9 ps at 685 ps.
 
+Base and ECO of release 1.1 with the V1 step: run base-1.1b
+-----------------------------------------------------------
+
+``make final`` and ``make signoff`` at commit 48cb2a5's scripts, over a build folder that began
+empty (stages from 14:17 to 17:03 UTC, sign-off of the base by 17:22). The V1 step
+(``flow/v1_spacing.tcl``) found one pair in the first detailed route, the one above, in 51 s.
+The routed repair moved ``_85923__clone_9`` one site east before its route of every wire::
+
+    V1 corner conflicts before the route: 1
+    V1.S.2 at (12.155, 153.531): _85923__clone_9 moved 1 sites
+    detailed route: every signal wire
+    V1 corner conflicts after the route: 0
+    detailed route violations: 0
+
+The shift rounds changed no net. Sign-off of the base::
+
+    PASS  drc          3 of 3 items passed, 924 s
+    SIGNOFF PASS spgemm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Setup +6.8 ps at SS, +173.1 at TT, +263.5 at FF; hold +22.7, +12.4 and +4.7 ps (func), shift
+hold +4.7 ps at FF; clock power 6.05 mW at TT, IR drop 1.98%, 58,429 placed cells, 59.1%. The
+own checks pass; the clock report reads 389.6 ps of mean insertion and 94.9 ps of skew at SS.
+
+The ECO revision's build in this run, at 6 threads beside the base's sign-off, routed every
+signal wire again (22,106 violations after iteration 0) and stopped with an error before its V1
+step. Its rebuild at 14 threads (``make eco
+ECO_THREADS=14``, then ``make eco-signoff``) had not ended when this was written.
+
 Before and after
 ----------------
 
 Release 1.0 is run release-1.0d (its sign-off passed, 29 checks, every figure equal to release
-1.0's). Release 1.1's base is run base-1.1 above. Insertion is the mean clock arrival at the
+1.0's). Release 1.1's base is run base-1.1b above. Insertion is the mean clock arrival at the
 port registers, skew the spread over the registers on ``clk``, both from sign-off at TT and FF
 and from the clock report on the extracted final database at SS. Clock power is sign-off's at
 TT on the bench workload.
@@ -146,17 +172,17 @@ TT on the bench workload.
 ========================================  ==========  ==========================  ==============================
 figure                                    target      release 1.0                 base of 1.1
 ========================================  ==========  ==========================  ==============================
-mean insertion at SS, TT, FF (ps)         <= 450 SS   609.5, 463.0, 378.7         389.7, 302.0, 251.5
-skew over the registers at SS (ps)        <= 100      169.2                       95.1
+mean insertion at SS, TT, FF (ps)         <= 450 SS   609.5, 463.0, 378.7         389.6, 301.9, 251.4
+skew over the registers at SS (ps)        <= 100      169.2                       94.9
 clock buffers, inverters, dummy loads     <= 2,218    4,437                       790
 clock gates                               reported    274 ICGx1                   1,094, ICGx2 to ICGx8DC
 hold buffers                              <= 2,500    4,590                       1,707
 clock power at TT (mW)                    <= 4.0      5.79                        6.05
 clock-pin slew at TT (ps)                 <= 60       55.2                        39.7
-port registers from the mean at SS (ps)   <= 62.5     32.0                        51.4
+port registers from the mean at SS (ps)   <= 62.5     32.0                        51.3
 SRAMs clocked early                       every one   4 late, by 30.8 to 78.4 ps  2 late, data banks 0 and 1 by
-                                                                                  1.4 and 3.3 ps, the others 0.1
-                                                                                  to 65.1 ps early
+                                                                                  1.3 and 3.2 ps, the others 0.2
+                                                                                  to 64.9 ps early
 placed cells; utilization                 reported    63,991; 60.3%               58,429; 59.1%
 ========================================  ==========  ==========================  ==============================
 
@@ -171,7 +197,8 @@ activity) reads 7.50 mW for 1.1 against 8.45 mW for 1.0, with the gates at 2.21 
 0.22 mW. The next attempt keeps the gates above their subtrees, each placed at its registers'
 centre and cloned only where a group spans the block, with small gates and leaf buffers below.
 
-Data banks 0 and 1 came 1.4 and 3.3 ps late once routed and extracted. The SRAM step had read
+Data banks 0 and 1 came 1.3 and 3.2 ps late once routed and extracted (1.4 and 3.3 ps in run
+base-1.1). The SRAM step had read
 them 22.7 and 23.6 ps early on placement parasitics (late arrivals), and the clock report 8.9 ps
 early at the tree stage (the mean of early and late arrivals), so the routed nets to them lost
 about 10 ps against their registers. The step aims at 40 ps and keeps nothing for that change.

@@ -184,7 +184,8 @@ Base, ``spgemm``
     SIGNOFF PASS spgemm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 ``record`` is not applicable because the run records its figures (``--record``); they are in
-``runs/signoff.csv``. Sign-off took 21 minutes.
+``runs/signoff.csv`` as committed with this record (792685e), and a later ``make signoff``
+writes its own there. Sign-off took 21 minutes.
 
 =====================================  ==========  ==========  ==========
 figure                                 SS          TT          FF

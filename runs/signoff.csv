@@ -1,19 +1,19 @@
 name,figure,value
 spgemm,bench_cycles,2326
 spgemm,bench_products_per_kcycle,1000
-spgemm,cell_area_um2,9985.83
+spgemm,cell_area_um2,9474.48
 spgemm,core_area_um2,41965.9
 spgemm,die_area_um2,43772.8
 spgemm,excepted_endpoints,620
 spgemm,exceptions,13
-spgemm,hold_slack_ns,0.003138
+spgemm,hold_slack_ns,0.004686
 spgemm,max_delays_ns,1.25
 spgemm,period_ns,1.25
-spgemm,power_mw,113.976
-spgemm,setup_slack_ns,0.012774
+spgemm,power_mw,114.209
+spgemm,setup_slack_ns,0.006757
 spgemm,synth_cells,52606
-spgemm,timed_endpoints,72693
-spgemm,wire_length_um,783503
+spgemm,timed_endpoints,75153
+spgemm,wire_length_um,763548
 spgemm_eco,bench_cycles,2326
 spgemm_eco,bench_products_per_kcycle,1000
 spgemm_eco,cell_area_um2,9987.59
