@@ -268,8 +268,8 @@ file.
      - 59.1%
    * - base-1.1b
      - 48cb2a5 (V1 step), make final from an empty build folder, then make signoff
-     - base SIGNOFF PASS (28 passed), own checks pass; ECO not signed off (its build stopped
-       before its V1 step)
+     - base SIGNOFF PASS (28 passed); ECO, rebuilt at 2cc21d0, SIGNOFF PASS (29 passed); own
+       checks and ECO limits pass
      - 7
      - +6.8 (SS, sign-off)
      - 0

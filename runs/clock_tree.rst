@@ -155,10 +155,19 @@ Setup +6.8 ps at SS, +173.1 at TT, +263.5 at FF; hold +22.7, +12.4 and +4.7 ps (
 hold +4.7 ps at FF; clock power 6.05 mW at TT, IR drop 1.98%, 58,429 placed cells, 59.1%. The
 own checks pass; the clock report reads 389.6 ps of mean insertion and 94.9 ps of skew at SS.
 
-The ECO revision's build in this run, at 6 threads beside the base's sign-off, routed every
-signal wire again (22,106 violations after iteration 0) and stopped with an error before its V1
-step. Its rebuild at 14 threads (``make eco
-ECO_THREADS=14``, then ``make eco-signoff``) had not ended when this was written.
+The ECO revision's build in this run, at 6 threads beside the base's sign-off, stopped with an
+error before its V1 step. Its rebuild at 2cc21d0 (``make eco ECO_THREADS=14``, 18:50 to 19:48
+UTC, then ``make eco-signoff``): the incremental route lost the untouched pin
+``lanes[5].u_lane.fetch_line[12]/SE`` (DRT-1231), every signal wire but the clock's was routed
+again, and the router's report ended with 64 markers (46 shorts, 12 end-of-line keep-outs, 6
+metal spacing) after iteration 15; the V1 step found no pair. Sign-off::
+
+    PASS  lvs          7 of 7 items passed, 424 s
+    PASS  drc          3 of 3 items passed, 969 s
+    SIGNOFF PASS spgemm_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its own checks pass, and so do the ECO limits: 6 cells added, 104 moved (0.19%), 84 resized,
+worst flop clock arrival change 2.72 ps at SS.
 
 Before and after
 ----------------
